@@ -1,0 +1,151 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements and
+the plan alone. The reviewers worked concrete cases through it and kept only
+faults that they could show. The plan was then fixed, and no requirement was
+eased. A second review of the fixed plan worked five further cases, which
+changed the bank's lookup order, the reset scheme, the configuration after a
+core reset and the rule for long tiles.
+
+The last column names the test or run that covers each case. None of these
+runs has been made yet, so every one is marked planned. Tags such as **[F4]**
+refer to the rules of the Manisa-VDS specification.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 8 25 15
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Two new keys in one bucket row
+     - Keys A and B, both new, hash to the same empty row of one bank one
+       cycle apart. B reads the row before A's image reaches the insert
+       buffer, takes the same bucket, and A is inserted again later under a
+       new slot. A parent drains twice and later dense indices are off by
+       one, about once a tile.
+     - high
+     - Row hazard check. A younger lookup compares against the newest image
+       of its row, and insert-buffer entries of one row merge. Refined by
+       case 1 of the second review.
+     - Murphi model of the bank pipeline, hazard run (planned)
+   * - Feature pair write meets a read
+     - Two children of one parent one idle cycle apart, so the write-back of
+       the first and the read of the second fall on one pair in one cycle.
+       The macro has one port and the second child reduces into a stale row.
+       Also A, X, B to three parents of one pair.
+     - high
+     - The write goes first and the read is held one cycle. Children of a
+       parent in the compute or write stage are forwarded.
+     - Murphi model of the bank pipeline, hazard run (planned)
+   * - Next tile admitted before the drain
+     - The source offers the next tile's first child right after TLAST. The
+       banks never go idle and the tile never drains, or the new tile
+       overwrites map word 0 while the stream still owes it.
+     - high
+     - ``s_child_tready`` is low from the TLAST handshake until both streams
+       have sent TLAST and every bank has cleared (F17, F18).
+     - tiles run (planned)
+   * - Configuration and status cross without a handshake
+     - A probe-limit write lands just before the core edge that opens a
+       tile, and the core captures a mix of old and new bits. Counts read
+       over APB can be caught mid-increment.
+     - high
+     - Four-phase handshakes through two-flop synchronisers, with the
+       registers qualified by the synchronised level (C1 to C4).
+     - sign-off crossing check, apb, reset_core and reset_apb runs (planned)
+   * - Ports accept while the reset synchronises
+     - ``rst_n`` falls mid-tile and a synchronous synchroniser lowers
+       ``s_child_tready`` only at the third edge, so children are accepted
+       into a block already being reset. The same holds for PREADY.
+     - high
+     - Synchroniser output gates every port's ready and valid. Changed by
+       case 3 of the second review.
+     - reset_core, reset_apb and reset_both runs (planned)
+   * - ECO output budget against the frozen tree
+     - Counting 580 ps from the clock pin, an output stage clocked 450 ps
+       late at the northeast corner misses by about 86 ps, and no clock
+       buffer may change in the ECO.
+     - medium
+     - Partly a fault. Port budgets count from the mean clock arrival, so the
+       tree's latency cancels. LVT clock buffers, port registers near the
+       mean, and the base layout timed with the ECO budgets before the tree
+       is frozen.
+     - own timing run of the base layout with the ECO constraints, insertion
+       and skew script (planned)
+   * - Six bank macros do not fit the outer edges
+     - With all 267 pins on one 84 um edge, the two outer edges of the bank
+       hold two macros facing the logic. Four macros face another macro's
+       back and 1,068 pins have no access.
+     - high
+     - Three face-to-face pairs on the outer long edge, each around a 14 um
+       pin channel that opens toward the logic.
+     - floorplan check in CI, bank global route without overflow (planned)
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - case
+     - failing case
+     - severity
+     - fix and outcome
+     - covered by
+   * - 1
+     - A lookup on the row of an older lookup waits for that lookup's row
+       image. When the older lookup probes on to the next row, or is dropped
+       FULL, no image of this row is ever written, and the follower waits
+       forever.
+     - high
+     - Fixed. Each bank resolves its lookups in order. A follower compares
+       against the newest image of its row and never waits for one, and a
+       follower of the same key takes the older lookup's result. A probing
+       lookup squashes and replays the two lookups behind it.
+     - hazard run, Murphi model of the bank pipeline (planned)
+   * - 2
+     - While one lookup probes, a younger lookup on another row can resolve
+       first and take the next slot. Slot numbers, and with them the dense
+       indices and the drain order, then depend on arrival timing, which
+       the reference model cannot predict.
+     - medium
+     - Fixed. Slots are allocated in child order within each bank (F5), and
+       the reference model computes in child order.
+     - hazard and overflow runs (planned)
+   * - 3
+     - A synchroniser with asynchronous clear drops ready and valid at any
+       moment after the pin falls. The neighbours, which keep running, sample
+       that edge on an untimed path into their handshake flops.
+     - high
+     - Fixed. The assertion is synchronised too, so ports fall at a clock
+       edge two cycles after the pin, and the minimum reset length includes
+       it (R1, R9, R10). The gating is now a register, so the normal port
+       budgets time the reset path.
+     - reset_core, reset_apb and reset_both runs (planned)
+   * - 4
+     - A core reset alone returns the core to the default configuration,
+       while CONFIG still reads the value written before. Software and the
+       core then disagree, and the next tile runs with the wrong setting.
+     - high
+     - Fixed. After its reset the core holds no configuration (CORE_READY 0,
+       ``s_child_tready`` low) until the APB side has sent the staging
+       register again (R5).
+     - reset_core run (planned)
+   * - 5
+     - A tile of more than 12,288 children runs past the end of the map, and
+       the plan does not say what happens to the extra children or to the
+       map.
+     - medium
+     - Fixed. Children past 12,288 are counted at dispatch, never sent to a
+       bank and get no map entry. They are reported in LAST_OVERFLOW and
+       ERROR, and their TLAST still closes the tile (F20).
+     - overflow run (planned)
