@@ -1,0 +1,36 @@
+# Manisa-VDS: make bank-dpl, make top-dpl, make bench, make model, make ci, make signoff
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+JOBS ?= 4
+
+.PHONY: all cases model-test bench bench-bank early ci signoff help
+all: bank-dpl top-dpl
+
+# LAYOUT STAGES BY LEVEL
+# bank-STAGE and top-STAGE run one stage of tools/flow.mk (synth, floorplan, pdn, scan, gpl, dpl, timing, picture)
+bank-%:
+	$(MAKE) -f tools/flow.mk LEVEL=bank $*
+
+top-%:
+	$(MAKE) -f tools/flow.mk LEVEL=top $*
+
+# REFERENCE MODEL AND CASES
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) -m unittest model/test_model.py
+
+# BENCH
+bench:
+	$(SIGNOFF) run signoff/manisa_vds.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench
+
+bench-bank:
+	$(SIGNOFF) run signoff/vds_bank.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench_bank
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash .ci/run
+
+include formal/model.mk
