@@ -9,9 +9,14 @@ eased. A second review of the fixed plan worked five further cases, which
 changed the bank's lookup order, the reset scheme, the configuration after a
 core reset and the rule for long tiles.
 
-The last column names the test or run that covers each case. None of these
-runs has been made yet, so every one is marked planned. Tags such as **[F4]**
-refer to the rules of the Manisa-VDS specification.
+The last column names the test or run that covers each case. The Murphi
+models of the bank pipeline and of the credit link have been run by
+``make model``. A row that names one gives the switch that turns its fix off
+and the counterexample that the model then reaches. The credit link model covers no
+finding of these tables, and its runs are listed in the specification,
+Verification plan. The testbench has not run on the RTL yet, so every bench
+run is marked planned. Tags such as **[F4]** refer to the rules of the
+Manisa-VDS specification.
 
 First review
 ============
@@ -35,7 +40,9 @@ First review
      - Row hazard check. A younger lookup compares against the newest image
        of its row, and insert-buffer entries of one row merge. Refined by
        case 1 of the second review.
-     - Murphi model of the bank pipeline, hazard run (planned)
+     - Murphi model of the bank pipeline: ROW_HAZARD_CHECK off reaches two
+       new keys in one bucket, and with KEY_CHECK also off a key inserted
+       twice. Hazard run (planned)
    * - Feature pair write meets a read
      - Two children of one parent one idle cycle apart, so the write-back of
        the first and the read of the second fall on one pair in one cycle.
@@ -43,8 +50,14 @@ First review
        Also A, X, B to three parents of one pair.
      - high
      - The write goes first and the read is held one cycle. Children of a
-       parent in the compute or write stage are forwarded.
-     - Murphi model of the bank pipeline, hazard run (planned)
+       parent in the compute or write stage are forwarded. In this pipeline
+       the fault is narrower than raised: same-parent children 0 to 3 cycles
+       apart are covered by forwarding from C and W by slot and never read
+       the pair. Only a read of another parent on the pair being written
+       needs write-first.
+     - Murphi model of the bank pipeline: WRITE_FIRST off reaches a reduced
+       feature row that differs from the reference (A, B, D, B, A at gap 0,
+       the second A read while D's new row is written). Hazard run (planned)
    * - Next tile admitted before the drain
      - The source offers the next tile's first child right after TLAST. The
        banks never go idle and the tile never drains, or the new tile
@@ -111,7 +124,9 @@ Second review
        against the newest image of its row and never waits for one, and a
        follower of the same key takes the older lookup's result. A probing
        lookup squashes and replays the two lookups behind it.
-     - hazard run, Murphi model of the bank pipeline (planned)
+     - Murphi model of the bank pipeline: WAIT_FREE off reaches a deadlock,
+       and with deadlock detection off a violation of "every lookup
+       resolves". Hazard and overflow runs (planned)
    * - 2
      - While one lookup probes, a younger lookup on another row can resolve
        first and take the next slot. Slot numbers, and with them the dense
@@ -120,7 +135,9 @@ Second review
      - medium
      - Fixed. Slots are allocated in child order within each bank (F5), and
        the reference model computes in child order.
-     - hazard and overflow runs (planned)
+     - Murphi model of the bank pipeline: PROBE_SQUASH off reaches a slot or
+       status that differs from the child-order reference. Hazard and
+       overflow runs (planned)
    * - 3
      - A synchroniser with asynchronous clear drops ready and valid at any
        moment after the pin falls. The neighbours, which keep running, sample
@@ -149,3 +166,31 @@ Second review
        bank and get no map entry. They are reported in LAST_OVERFLOW and
        ERROR, and their TLAST still closes the tile (F20).
      - overflow run (planned)
+
+Found during design
+===================
+
+The plan left the matrix of the H3 hash open, and our own work found a fault
+in the first choice. The figures come from the reference model on the street
+scenes of the case generator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 8 25 15
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Hash matrix sends small regions to two banks
+     - A first matrix chosen without a rule made h[0] XOR h[1] depend on
+       nine key bits only, so small regions went to two banks. In the
+       reference model 24 of 40 street-scene tiles of about 1,850 parents
+       filled a bank and dropped children FULL.
+     - high
+     - A matrix whose bank rows Q[0], Q[1] and their sum each hold at least
+       five of the low four bits of the three coordinates (specification,
+       Parent key and hash). In the reference model none of the 40 tiles
+       fills a bank, and 6 drop a child at PROBE_LIMIT 4.
+     - workload and overflow runs (planned)

@@ -15,7 +15,8 @@ Ports of manisa_vds
 
 Every output of the block comes from a flop, gated by the synchronised reset
 for ready and valid. "Not reset" means that the output holds whatever its
-flop holds, and is only meaningful with its valid.
+flop holds, and is only meaningful with its valid. Before the first reset has
+been synchronised, ready and valid outputs are undefined too.
 
 Clock and reset
 ---------------
@@ -119,8 +120,8 @@ name                dir width clock meaning                                     
 ``req_credit``      out 1     clk   one-cycle pulse when an entry leaves the input FIFO        0
 ``rsp_valid``       out 1     clk   result valid, one per request, in request order            0
 ``rsp_tag``         out 6     clk   tag of the request                                         not reset
-``rsp_slot``        out 9     clk   parent slot (MAPPED)                                       not reset
-``rsp_new``         out 1     clk   1 when this child inserted its parent                      not reset
+``rsp_slot``        out 9     clk   parent slot (MAPPED), 0 for a dropped child                not reset
+``rsp_new``         out 1     clk   1 when this child inserted its parent, 0 when dropped      not reset
 ``rsp_status``      out 2     clk   0 MAPPED, 1 FULL, 2 PROBE                                  not reset
 ``rsp_idle``        out 1     clk   FIFO, pipelines and insert buffer empty, no drain or clear 0
 ``cfg_op``          in  1     clk   0 MAX, 1 SUM
@@ -164,7 +165,8 @@ address register      bits    access reset      meaning
 Register rules:
 
 - **[A1]** PREADY is 1 in the access phase of every transfer except a CONFIG
-  write that waits under C2 of the specification. Reads do not wait.
+  write that waits under C2 of the specification and a transfer held across
+  an APB reset (specification, R7). Reads do not wait otherwise.
 - **[A2]** An address above 0x020 completes with PSLVERR = 1 and PRDATA = 0,
   and a write to it has no effect. PSLVERR is 0 for every mapped address.
 - **[A3]** A write to a read-only register has no effect and completes with
@@ -180,9 +182,12 @@ Register rules:
 - **[A7]** A read of several of TILES, the LAST registers and ERROR can
   straddle a snapshot update (specification, C3). Software that needs a
   consistent set reads TILES before and after.
-- STATUS.CFG_BUSY is 1 for about 4 to 6 ``pclk`` cycles after each CONFIG write,
-  and after an APB reset while the defaults are sent. STATUS.CORE_READY is 0
-  from a core reset until the core has received a configuration.
+- STATUS.CFG_BUSY is 1 for about 4 to 6 ``pclk`` cycles after each CONFIG
+  write, after an APB reset while the defaults are sent, and after a core
+  reset while CONFIG is sent again. It stays 1 for as long as the core is
+  held in reset, and a CONFIG write in that time waits (specification, C2).
+  STATUS.CORE_READY is 0 from a core reset until the core has received a
+  configuration.
 
 Stream beats
 ============
@@ -266,26 +271,39 @@ Bank link
 - The top sends ``req_valid`` to a bank only while it holds a credit for it.
   It starts with 8 credits, spends one per request and gets one back per
   ``req_credit`` pulse, so at most 8 requests are in the bank's input register
-  and FIFO.
+  and FIFO. A request and a returning pulse of one bank in the same cycle
+  both count. ``req_credit`` pulses one edge after the input register when
+  the FIFO is empty.
 - The bank returns exactly one ``rsp_valid`` cycle per request, in request
-  order. ``rsp_slot`` and ``rsp_new`` are meaningful only with status MAPPED.
+  order, a dropped child included. ``rsp_slot`` and ``rsp_new`` are
+  meaningful only with status MAPPED. With a first-row hit or insert and an
+  empty FIFO, ``rsp_valid`` comes three edges after the input register.
 - ``cfg_op`` and ``cfg_probe_limit`` change only while the top's tile state is
   free, and reach the bank no later than the tile's first request.
-- ``drn_start`` is sent once per tile to every bank, after the bank has
-  reported idle with the tile closed. The bank then reads its n rows and
-  presents them with ``drn_valid``, one per cycle at most, while it holds a
-  drain credit. It starts with 8 drain credits after reset and gains one per
-  ``drn_credit`` pulse. ``drn_last`` marks the row of slot n-1, and a bank
-  with n = 0 sends nothing.
-- ``rsp_idle`` is 0 from reset until the bucket clear is done, from a request
-  until the bank is empty again, and from ``drn_start`` until both the drain
-  and the clear are done.
+- ``drn_start`` is sent once per tile to every bank, after every bank has
+  reported idle with the tile closed. The banks are started one after
+  another in bank order: bank k+1 only when bank k has no parents, or when
+  its ``drn_last`` row has entered the top's row buffer and the buffer is
+  empty. The bank then reads its n rows and presents them with
+  ``drn_valid``, one per cycle at most, while it holds a drain credit. It
+  starts with 8 drain credits after reset and gains one per ``drn_credit``
+  pulse. ``drn_last`` marks the row of slot n-1, and a bank with n = 0 sends
+  nothing.
+- ``rsp_idle`` is 0 from reset until the bucket clear is done, and from a
+  request or ``drn_start`` until the bank is empty again and both the drain
+  and the clear are done. It falls one edge after the input register takes
+  ``req_valid`` or ``drn_start``, so it still reads 1 in the cycle after that
+  edge, and the top must not take that cycle as idle.
+- While the bank is in reset, ``req_credit``, ``rsp_valid``, ``rsp_idle`` and
+  ``drn_valid`` are 0. The top relies on this after a core reset.
 
 APB
 ---
 
 The APB port follows AMBA APB with PREADY and PSLVERR. PREADY, PRDATA and
-PSLVERR are flops loaded in the setup phase.
+PSLVERR are flops loaded in the setup phase and again in every access cycle
+that waits, and PREADY is gated by the synchronised APB reset. A write returns
+PRDATA = 0.
 
 Where requests meet
 ===================
@@ -310,18 +328,23 @@ different keys, row has two free  the older takes bucket 0 and slot s, the young
 buckets                           bucket 1 and slot s+1
 different keys, row has one free  the older takes it, the younger probes the next row
 bucket                            and takes slot s+1 if it inserts
-older lookup probes               the two lookups behind it are squashed and replayed
-                                  after it resolves. Every result is in child order
-older lookup dropped FULL         nothing was written. The younger compares against the
-                                  current row image and, if new, is also dropped FULL
-older lookup dropped PROBE        nothing was written. A younger lookup of the same key
-                                  is also dropped PROBE
-same key as the lookup directly   takes that lookup's slot and status, new = 0, with
-ahead                             no re-read
+older lookup probes               the two lookups behind it are squashed and issued
+                                  again behind it in child order, ahead of any later
+                                  request. Every result is in child order
+older lookup dropped FULL         nothing was written. A younger lookup of another key
+                                  compares against the current row image and, if it
+                                  needs an insert, is also dropped FULL
+older lookup dropped PROBE        nothing was written. A younger lookup of another key
+                                  compares against the current row image
+same key as the lookup directly   takes that lookup's result with new = 0 and no
+ahead, which resolved             re-read: its slot and MAPPED after a hit or insert,
+                                  FULL or PROBE with no slot after a drop
 ================================= ====================================================
 
 Slots are allocated in child order in all cases, and slot numbers do not
-depend on arrival timing. Lookups of different banks do not meet.
+depend on arrival timing. Lookups of different banks do not meet. Inside the
+bank the insert buffer holds one entry per row, and a newer image of a row
+replaces the buffered one.
 
 Feature pairs
 -------------
@@ -329,8 +352,9 @@ Feature pairs
 ================================= ====================================================
 case                              outcome
 ================================= ====================================================
-read meets a write on one pair    the write goes first, the read is held one cycle
-in one cycle                      and then reads the written row
+read of one parent meets a write  the write goes first, the read is held one cycle
+of another on one pair            and then reads the written row. A child of the
+                                  parent being written is forwarded and never reads
 older child of the parent in C    the younger takes the row from the W register
 older child of the parent in W    the younger takes the copy of the W register
 new parent                        written from the child without a read
@@ -392,23 +416,31 @@ Resets during a transfer
 ================================= ====================================================
 case                              outcome
 ================================= ====================================================
-``rst_n`` during a child transfer beats accepted up to the synchronised edge belong
-                                  to the aborted tile. ``s_child_tready`` is 0 from
-                                  then on until the block is ready again
+``rst_n`` during a child transfer beats accepted up to and at the synchronised edge
+                                  belong to the aborted tile. ``s_child_tready`` is 0
+                                  from then on until the block is ready again
 ``rst_n`` during an output beat   TVALID falls at the synchronised edge without a
                                   transfer. The sink discards the aborted tile's
                                   beats. The model lists none
 ``rst_n`` during a configuration  if ``cfg_req`` is still high after the reset the
 transfer                          core takes staging again, otherwise the APB side
-                                  re-sends CONFIG. CORE_READY is 0 until then
-``rst_n`` during a snapshot       the snapshot is delivered at most once, complete.
+                                  re-sends CONFIG. CORE_READY is 0 and CFG_BUSY is 1
+                                  until then
+CONFIG write while the core is    waits with PREADY low until the core is out of reset
+held in reset                     and the transfer in flight is acknowledged (C2)
+``rst_n`` during a snapshot       the snapshot is delivered at most once, complete,
+                                  possibly after the reset, and TILES then counts it.
                                   The aborted tile is not reported (R6)
-``presetn`` during an APB         the transfer is lost, its write may or may not take
-transfer                          effect. PREADY is 0 until ``apb_rst_n`` is released
+``presetn`` during an APB         PREADY is 0 until ``apb_rst_n`` is released. A
+transfer                          transfer held across the reset then completes after
+                                  one wait cycle as a normal transfer. A CONFIG write
+                                  completed just before the port was gated is undone
+                                  by the reset (R7)
 ``presetn`` during a              CONFIG reads the defaults at once. The transfer being
 configuration transfer            acknowledged completes, then the defaults are sent
 ``presetn`` during a snapshot     the snapshot is delivered at most once, into the
-                                  cleared registers
+                                  cleared registers, so TILES may read 1 for a tile
+                                  that ended before the reset (R6)
 APB access in the first ``pclk``  PREADY stays 0 until ``apb_rst_n`` is released, then
 cycle after ``presetn`` rises     the transfer completes normally (R7)
 child offered in the first        not accepted until the banks are idle and the core
