@@ -1,0 +1,25 @@
+# CLOCK
+create_clock -name clk -period 1111 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# TEST CONTROL
+# scan_en is low in functional operation, which leaves the chains and the gates' test enables idle
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] vds_bank_common.sdc]
+
+# CHANNEL PORTS
+# Registered at both ends. The top side takes at most 190 ps: clock to QN and the inverter that SDFH needs
+# (90), then the four-way request fan-out or the drain row's 150 um over the northern bank (100); the 12 um
+# channel adds next to nothing. The bank side takes at most 140 ps: an output flop's clock to QN, inverter and
+# port buffer (an input needs 40). Of 1081 ps (1111 less uncertainty) 751 ps are spare and are split evenly,
+# so 190 + 375 = 565 ps stand outside the bank on every port, the scan ports included.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set channel_inputs [get_ports {rst_n req_valid req_key[*] req_row[*] req_feat[*] req_tag[*] cfg_* drn_start drn_credit scan_in[*]}]
+set channel_outputs [get_ports {req_credit rsp_* drn_valid drn_data[*] drn_last scan_out[*]}]
+set_input_delay {*}$core_clock -max 565 $channel_inputs
+set_input_delay {*}$core_clock -min 0 $channel_inputs
+set_output_delay {*}$core_clock -max 565 $channel_outputs
+set_output_delay {*}$core_clock -min 0 $channel_outputs

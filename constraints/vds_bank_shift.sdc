@@ -1,0 +1,20 @@
+# CLOCK
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# TEST CONTROL
+# scan_en is high throughout shift, so every scan flop takes SI and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] vds_bank_common.sdc]
+
+# PORTS
+# Every port, scan or functional, has 4 ns of the 10 ns shift period outside the bank
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set data_inputs [all_inputs -no_clocks]
+set_input_delay {*}$core_clock -max 4000 $data_inputs
+set_input_delay {*}$core_clock -min 0 $data_inputs
+set_output_delay {*}$core_clock -max 4000 [all_outputs]
+set_output_delay {*}$core_clock -min 0 [all_outputs]

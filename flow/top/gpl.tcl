@@ -1,0 +1,24 @@
+source flow/load.tcl
+
+# FIRST PLACEMENT
+# Timing-driven with the netlist left as it is, for the chains to be stitched from these places
+global_placement -timing_driven -density 0.60 -keep_resize_below_overflow 0
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+
+# PORT BUFFERS
+# scan_en is under case analysis, so buffer_ports leaves it out and it gets its buffer here
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_port -net_name scan_en_buffered
+
+# SECOND PLACEMENT
+global_placement -timing_driven -incremental -density 0.60
+
+# REPAIR
+# -case_ports also builds the tree of scan_en, which reaches every scan flop of the top
+estimate_parasitics -placement
+repair_design -case_ports
+report_design_area
+
+write_db $::env(OUTPUT_DB)

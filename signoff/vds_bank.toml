@@ -1,0 +1,48 @@
+include = "signoff/vds_bank.limits.toml"
+design = "designs/vds_bank.json"
+
+[files]
+synth = "build/synth/vds_bank/netlist.v"
+def = "build/vds_bank/final.def"
+gds = "build/vds_bank/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/vds_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vds_bank_shift.sdc"]
+
+# PORT BUDGETS
+# Derived from the top's floorplan in the bank's functional constraints: 565 ps outside the bank on every
+# channel port, since every bank input goes to a flop and every output leaves one.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.565]
+output_ns = [0.0, 0.565]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
