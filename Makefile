@@ -34,3 +34,4 @@ ci:
 	bash .ci/run
 
 include formal/model.mk
+include tools/equiv.mk

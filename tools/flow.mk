@@ -1,0 +1,205 @@
+# LEVELS
+LEVEL ?= bank
+DESIGN_bank := vds_bank
+DESIGN_top := manisa_vds
+DESIGN ?= $(DESIGN_$(LEVEL))
+
+# The sources of a level are those of its design description, as sign-off reads them
+DESIGN_JSON_bank := designs/vds_bank.json
+DESIGN_JSON_top := design.json
+DESIGN_JSON := $(DESIGN_JSON_$(LEVEL))
+RTL_FILES ?= $(if $(wildcard $(DESIGN_JSON)),\
+  $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)),\
+  $(sort $(wildcard rtl/*.v)))
+SYNTH_DIR ?= build/synth/$(DESIGN)
+LAYOUT_DIR ?= build/$(DESIGN)
+STAGE_DIR ?= flow/$(LEVEL)
+SDC_FUNC ?= constraints/$(DESIGN)_func.sdc
+SDC_SHIFT ?= constraints/$(DESIGN)_shift.sdc
+SDC_SHARED := $(wildcard constraints/$(DESIGN)_common.sdc) /opt/signoff/sdc.tcl
+
+# Every tool run gets four threads on four pinned cores. Layout stops at a constraint that names nothing and
+# at anything else that it would drop or guess.
+CPUS ?= 0-3
+PIN := taskset -c $(CPUS)
+LAYPNR = laypnr -no_splash --no-guess $(LAYPNR_ALLOW)
+
+# LIBRARIES
+# Slow corner only. LVT comes first: it gives the units, and flops and clock buffers are taken from it. SLVT
+# stays under a quarter of the cells (synthesis reports the share in vt_share.txt).
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+VT_LIST := LVT RVT SLVT
+vt_tag = $(patsubst %VT,%,$(1))
+CELL_LIBS := $(foreach vt,$(VT_LIST),\
+  $(NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACROS_bank := fakeram_256x128
+MACROS_top := fakeram7_2048x39
+MACROS := $(MACROS_$(LEVEL))
+LIB_FILES := $(CELL_LIBS) $(foreach macro,$(MACROS),$(NLDM)/$(macro).lib)
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# The top reads the bank as a black box, and its timing from the bank's abstract once that exists. Until then
+# layout lets the bank's missing Liberty cell pass.
+BLACKBOXES_top := vds_bank
+BLOCK_LIBS ?=
+LAYPNR_ALLOW = $(if $(and $(filter top,$(LEVEL)),$(if $(strip $(BLOCK_LIBS)),,missing)),--allow ORD-2011)
+TIMING_CHECKS = $(if $(LAYPNR_ALLOW),,clocked timed)
+
+# CELL CHOICE
+# DFFHQx4 has no scan twin, and DFFHQN of other sizes would swap to SDFHx1 at another drive, so synthesis
+# maps every flop to DFFHQNx1. Flops stay on the first threshold through layout too, so that placement
+# repair does not trade their clock-to-output for leakage. Scan flops and clock gates are only instantiated or
+# swapped in.
+DONT_USE_COMMON := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL*
+OTHER_VT_TAGS := $(foreach vt,$(wordlist 2,$(words $(VT_LIST)),$(VT_LIST)),$(call vt_tag,$(vt)))
+DONT_USE_SYNTH := $(DONT_USE_COMMON) DFFHQNx2* DFFHQNx3* $(foreach tag,$(OTHER_VT_TAGS),DFFHQN*_$(tag)) SDF* ICG*
+DONT_USE_LAYOUT := $(DONT_USE_COMMON) $(foreach tag,$(OTHER_VT_TAGS),SDFH*_$(tag)) ICG*
+
+SIGNAL_LAYERS_bank := M2-M6
+SIGNAL_LAYERS_top := M2-M7
+SIGNAL_LAYERS := $(SIGNAL_LAYERS_$(LEVEL))
+
+# Scan chains by clock port: the bank's twelve on clk, the top's own on scan_in[63:48], with chain 63 on pclk
+SCAN_CHAINS_bank := clk 0-11
+SCAN_CHAINS_top := clk 48-62 pclk 63
+SCAN_CHAINS := $(SCAN_CHAINS_$(LEVEL))
+
+# CONTENT STAMPS
+# A stage is rebuilt when the content of its inputs or settings changes, not their dates, so a build folder
+# handed to a fresh checkout stays valid. A stamp file holds the sums and is rewritten only when they differ.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' '$(strip $(1))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $(notdir $@)"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# A failed tool run leaves no result behind that a later call would take for a good one
+.DELETE_ON_ERROR:
+
+SUMS := $(LAYOUT_DIR)/sums
+
+# SYNTHESIS
+NETLIST := $(SYNTH_DIR)/netlist.v
+SYNC_FLOPS := $(SYNTH_DIR)/sync_flops.txt
+
+$(SYNTH_DIR)/sums/synth: tools/synth.tcl $(RTL_FILES) $(SDC_FUNC) $(SDC_SHARED) $(BLOCK_LIBS) FORCE
+	$(call content_stamp,$(DESIGN) $(LIB_FILES) $(DONT_USE_SYNTH) $(BLACKBOXES_$(LEVEL)))
+
+$(NETLIST) $(SYNC_FLOPS) &: $(SYNTH_DIR)/sums/synth
+	@mkdir -p $(SYNTH_DIR)
+	@SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(SDC_FUNC) RTL_FILES='$(RTL_FILES)' \
+	LIB_FILES='$(LIB_FILES)' BLOCK_LIBS='$(BLOCK_LIBS)' DONT_USE='$(DONT_USE_SYNTH)' \
+	SYNTH_BLACKBOXES='$(BLACKBOXES_$(LEVEL))' \
+	$(PIN) gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|SLVT share" $(SYNTH_DIR)/synth.log
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before and writes its own
+LAYOUT_ENV = DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES='$(LIB_FILES)' BLOCK_LIBS='$(BLOCK_LIBS)' \
+  LEF_FILES='$(LEF_FILES)' DONT_USE='$(DONT_USE_LAYOUT)' SDC_FILE=$(SDC_FUNC) \
+  SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(SIGNAL_LAYERS) SYNC_FLOPS=$(SYNC_FLOPS) SCAN_CHAINS='$(SCAN_CHAINS)' \
+  SCAN_ORDER=$(LAYOUT_DIR)/scan_chains.txt
+SETTINGS = $(LIB_FILES) $(BLOCK_LIBS) $(LEF_FILES) $(DONT_USE_LAYOUT) $(SIGNAL_LAYERS) $(SCAN_CHAINS)
+
+# $(call layout_stage,NAME,SCRIPT,INPUT,CHECKS): the stage NAME runs STAGE_DIR/SCRIPT on the database INPUT and
+# ends with laypnr's CHECKS, and with its timing checks where every cell has a timing view
+define layout_stage
+$(SUMS)/$(1): $(STAGE_DIR)/$(2) tools/stage.tcl flow/load.tcl flow/checks.tcl $(3) $(SDC_FUNC) $(SDC_SHARED) $(SYNC_FLOPS) $(wildcard flow/scan_*.tcl) FORCE
+	$$(call content_stamp,$$(SETTINGS) $(4))
+
+$(LAYOUT_DIR)/$(1).odb: $(SUMS)/$(1)
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@echo "$(DESIGN): $(1)"
+	@start=$$$$(date +%s); \
+	$(LAYOUT_ENV) $(if $(filter %.odb,$(3)),INPUT_DB=$(3),NETLIST=$(3)) OUTPUT_DB=$$@ OUTPUT_DEF=$(LAYOUT_DIR)/$(1).def \
+	STAGE_SCRIPT=$(STAGE_DIR)/$(2) STAGE_CHECKS='$(4) $$(TIMING_CHECKS)' \
+	$(PIN) $(LAYPNR) -exit tools/stage.tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }; \
+	echo "$(DESIGN): $(1) took $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(eval $(call layout_stage,2_floorplan,floorplan.tcl,$(NETLIST)))
+$(eval $(call layout_stage,3_pdn,pdn.tcl,$(LAYOUT_DIR)/2_floorplan.odb))
+$(eval $(call layout_stage,4_scan,scan.tcl,$(LAYOUT_DIR)/3_pdn.odb))
+$(eval $(call layout_stage,5_gpl,gpl.tcl,$(LAYOUT_DIR)/4_scan.odb))
+$(eval $(call layout_stage,6_dpl,dpl.tcl,$(LAYOUT_DIR)/5_gpl.odb,placement power_grid))
+
+$(LAYOUT_DIR)/6_dpl.def: $(LAYOUT_DIR)/6_dpl.odb
+
+# TIMING BY MODE
+# The placed design timed with each mode's constraints
+$(LAYOUT_DIR)/6_timing_%.rpt: $(LAYOUT_DIR)/6_dpl.odb constraints/$(DESIGN)_%.sdc flow/timing.tcl tools/stage.tcl
+	@$(LAYOUT_ENV) INPUT_DB=$< SDC_FILE=constraints/$(DESIGN)_$*.sdc STAGE_SCRIPT=flow/timing.tcl STAGE_CHECKS='$(TIMING_CHECKS)' \
+	$(PIN) $(LAYPNR) -exit tools/stage.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+	@grep -h "^mode" $@
+
+# PICTURE
+# laypnr draws nothing, so OpenROAD renders the placed DEF
+$(LAYOUT_DIR)/6_dpl.png: $(LAYOUT_DIR)/6_dpl.def flow/picture.tcl
+	cd $(LAYOUT_DIR) && LEF_FILES='$(abspath $(LEF_FILES))' INPUT_DEF=6_dpl.def OUTPUT_PNG=6_dpl.png \
+	QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_splash -exit $(CURDIR)/flow/picture.tcl > logs/picture.log 2>&1 \
+	  || { tail -20 logs/picture.log; exit 1; }
+
+# EARLY SIGN-OFF
+# Constraints and taps of the placed design, by the configuration of this level
+early: $(LAYOUT_DIR)/6_dpl.def
+	signoff run signoff/$(DESIGN).toml --early $<
+
+.PHONY: synth floorplan pdn scan gpl dpl timing picture early
+synth: $(NETLIST)
+floorplan: $(LAYOUT_DIR)/2_floorplan.odb
+pdn: $(LAYOUT_DIR)/3_pdn.odb
+scan: $(LAYOUT_DIR)/4_scan.odb
+gpl: $(LAYOUT_DIR)/5_gpl.odb
+dpl: $(LAYOUT_DIR)/6_dpl.odb
+timing: $(LAYOUT_DIR)/6_timing_func.rpt $(LAYOUT_DIR)/6_timing_shift.rpt
+picture: $(LAYOUT_DIR)/6_dpl.png
+
+# TOP LEVEL
+# The top places the bank by its abstract, written from the bank's power grid database, where its pins and supply
+# straps are final. BLOCK_LIBS names the bank's timing view; without one the bank is a black box. The stage
+# recipes above were expanded before this section, so the floorplan stage takes the abstract from BANK_LEF.
+BANK_DB ?= build/vds_bank/3_pdn.odb
+export BANK_LEF := build/manisa_vds/vds_bank.lef
+ifeq ($(LEVEL),top)
+LEF_FILES += $(BANK_LEF)
+$(SUMS)/2_floorplan: $(BANK_LEF)
+endif
+
+$(BANK_LEF): $(BANK_DB) flow/top/bank_abstract.tcl
+	@mkdir -p $(dir $@)logs
+	@BANK_DB=$< OUTPUT_LEF=$@ $(PIN) $(LAYPNR) -exit flow/top/bank_abstract.tcl \
+	  > $(dir $@)logs/bank_abstract.log 2>&1 || { tail -20 $(dir $@)logs/bank_abstract.log; exit 1; }
+
+# One global route of the placed top, for its overflow and congestion report
+$(LAYOUT_DIR)/6_congestion.rpt: $(LAYOUT_DIR)/6_dpl.odb flow/top/congestion.tcl
+	@$(LAYOUT_ENV) INPUT_DB=$< CONGESTION_REPORT=$@ \
+	$(PIN) $(LAYPNR) -exit flow/top/congestion.tcl > $(LAYOUT_DIR)/logs/6_congestion.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/6_congestion.log; exit 1; }
+	@grep -h "Total.*overflow\|^Total" $(LAYOUT_DIR)/logs/6_congestion.log | tail -3
+
+# Static drop of the placed top from feed points on the chip's bump grid
+$(LAYOUT_DIR)/reports/ir_VDD.csv: $(LAYOUT_DIR)/6_dpl.odb flow/top/ir_estimate.tcl
+	@mkdir -p $(dir $@)
+	@$(LAYOUT_ENV) INPUT_DB=$< REPORTS_DIR=$(dir $@) \
+	$(PIN) $(LAYPNR) -exit flow/top/ir_estimate.tcl > $(LAYOUT_DIR)/logs/ir_estimate.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/ir_estimate.log; exit 1; }
+	@grep -h "^Net\|Percentage drop" $(LAYOUT_DIR)/logs/ir_estimate.log
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(LAYOUT_DIR)/6_dpl.odb
+	@$(LAYOUT_ENV) INPUT_DB=$< $(PIN) $(LAYPNR) -exit flow/check_floorplan.tcl
+
+.PHONY: congestion ir check-floorplan
+congestion: $(LAYOUT_DIR)/6_congestion.rpt
+ir: $(LAYOUT_DIR)/reports/ir_VDD.csv
