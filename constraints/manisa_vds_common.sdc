@@ -23,7 +23,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # RESETS
 # rst_n and presetn are asynchronous at the pins and go only to their domains' synchronisers. No hold check
-# applies; the bound of one period of each domain keeps the synchroniser close to its pin.
+# applies; the bound of one period of each domain keeps the synchroniser close to its pin. Each pin gets an
+# input delay of 0 on its own domain's clock as the start of that bound, because a port without one starts
+# no path and leaves the synchroniser's first stage unconstrained.
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival pclk] 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1111
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports presetn] 10000

@@ -9,6 +9,10 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] vds_bank_common.sdc]
 
+# BOUNDARY
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
 # CHANNEL PORTS
 # Registered at both ends. The top side takes at most 190 ps: clock to QN and the inverter that SDFH needs
 # (90), then the four-way request fan-out or the drain row's 150 um over the northern bank (100); the 12 um

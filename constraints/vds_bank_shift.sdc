@@ -9,6 +9,10 @@ set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] vds_bank_common.sdc]
 
+# BOUNDARY
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
 # PORTS
 # Every port, scan or functional, has 4 ns of the 10 ns shift period outside the bank
 source /opt/signoff/sdc.tcl

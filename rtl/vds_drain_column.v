@@ -17,19 +17,37 @@ module vds_drain_column (
   output wire         row_upper
 );
 
-  wire [257:0] row_word;
+  // ROW REGISTERS
+  // Each bank of the column loads a register of its own, so a bank's drn_valid only enables a clock gate.
+  // The 2:1 select follows the registers and comes from the flop row_from_upper, which records the bank
+  // that loaded last; a row from the lower bank wins when both are valid.
+  wire [256:0] lower_word;
+  wire [256:0] upper_word;
+  reg          row_from_upper;
 
-  vds_gated_reg #(.WIDTH(258)) u_row_reg (
+  vds_gated_reg #(.WIDTH(257)) u_lower_reg (
     .clk     (clk),
-    .enable  (lower_valid | upper_valid),
+    .enable  (lower_valid),
     .scan_en (scan_en),
-    .d       (lower_valid ? {1'b0, lower_last, lower_data} : {1'b1, upper_last, upper_data}),
-    .q       (row_word)
+    .d       ({lower_last, lower_data}),
+    .q       (lower_word)
   );
 
-  assign row_upper = row_word[257];
-  assign row_last  = row_word[256];
-  assign row_data  = row_word[255:0];
+  vds_gated_reg #(.WIDTH(257)) u_upper_reg (
+    .clk     (clk),
+    .enable  (upper_valid),
+    .scan_en (scan_en),
+    .d       ({upper_last, upper_data}),
+    .q       (upper_word)
+  );
+
+  always @(posedge clk) begin
+    if (lower_valid | upper_valid)
+      row_from_upper <= ~lower_valid;
+  end
+
+  assign row_upper = row_from_upper;
+  assign {row_last, row_data} = row_from_upper ? upper_word : lower_word;
 
   always @(posedge clk) begin
     if (!reset_n)

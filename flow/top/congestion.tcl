@@ -12,3 +12,4 @@ if {![file exists $::env(CONGESTION_REPORT)]} {
 estimate_parasitics -global_routing
 report_tns
 report_worst_slack -max
+report_check_types -max_slew -max_capacitance -violators

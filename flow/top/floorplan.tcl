@@ -1,7 +1,3 @@
-# The bank's abstract joins the kit's LEFs
-if {[lsearch -exact $::env(LEF_FILES) $::env(BANK_LEF)] < 0} {
-  set ::env(LEF_FILES) [concat $::env(LEF_FILES) $::env(BANK_LEF)]
-}
 source flow/load.tcl
 
 set block [ord::get_db_block]

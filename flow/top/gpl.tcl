@@ -1,5 +1,13 @@
 source flow/load.tcl
 
+# DRAIN ROWS
+# A drain row leaves its bank's channel edge and crosses the northern bank on M7, the one layer open over a
+# bank, to the north band. Placement estimates price it at the average wire and ask for repeaters midway,
+# which cannot stand on the bank and are legalised into the channels, where they crowd the request and
+# result buses. The rows are left unbuffered here, and the congestion probe reports their slew on the
+# layers that the router gives them.
+set_dont_touch [get_nets -of_objects [get_pins {u_bank*/drn_data[*] u_bank*/drn_valid u_bank*/drn_last}]]
+
 # FIRST PLACEMENT
 # Timing-driven with the netlist left as it is, for the chains to be stitched from these places
 global_placement -timing_driven -density 0.60 -keep_resize_below_overflow 0
