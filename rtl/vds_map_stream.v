@@ -269,22 +269,19 @@ module vds_map_stream (
   reg [3:0]   packer_base;
   reg [3:0]   packer_count_next;
   integer     n;
-  integer     place;
 
   always @(*) begin
     packer_next = packer;
     packer_base = packer_count;
-    place       = 0;
     if (emit) begin
       packer_next = {64'hFFFF_FFFF_FFFF_FFFF, packer[127:64]};
       packer_base = (packer_count >= 4'd4) ? packer_count - 4'd4 : 4'd0;
     end
     packer_count_next = packer_base;
     if (packer_push) begin
-      for (n = 0; n < 3; n = n + 1) begin
-        place = {28'd0, packer_base} + n;
-        if (n < {30'd0, d_count})
-          packer_next[place*16 +: 16] = d_entries[16*n +: 16];
+      for (n = 0; n < 8; n = n + 1) begin
+        if ((n >= packer_base) && (n < packer_base + d_count))
+          packer_next[16*n +: 16] = d_entries[16*(n - packer_base) +: 16];
       end
       packer_count_next = packer_base + {2'd0, d_count};
     end
