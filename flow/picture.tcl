@@ -4,4 +4,8 @@ foreach lef $::env(LEF_FILES) {
 read_def $::env(INPUT_DEF)
 
 # Cells, macros and blockages only: the supply straps would hide the placement
-save_image -resolution 0.1 -display_option {Layers/* false} $::env(OUTPUT_PNG)
+set resolution 0.1
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Layers/* false} $::env(OUTPUT_PNG)

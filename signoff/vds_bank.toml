@@ -40,6 +40,11 @@ load_ff = 10
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# The bank is tested where it stands, in the chip's testbench, which also builds the top's map memories
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.v"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
