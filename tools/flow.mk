@@ -1,4 +1,7 @@
 # LEVELS
+empty :=
+space := $(empty) $(empty)
+comma := ,
 LEVEL ?= bank
 DESIGN_bank := vds_bank
 DESIGN_top := manisa_vds
@@ -25,32 +28,50 @@ PIN := taskset -c $(CPUS)
 LAYPNR = laypnr -no_splash --no-guess $(LAYPNR_ALLOW)
 
 # LIBRARIES
-# Slow corner only. LVT comes first: it gives the units, and flops and clock buffers are taken from it. SLVT
-# stays under a quarter of the cells (synthesis reports the share in vt_share.txt).
+# Synthesis and layout run at the slow corner. LVT comes first: it gives the units, and flops and clock buffers
+# are taken from it. SLVT stays under a quarter of the cells (synthesis reports the share in vt_share.txt).
+# The macros have one typical view, which serves every corner.
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 NLDM := $(PLATFORM_DIR)/lib/NLDM
 VT_LIST := LVT RVT SLVT
 vt_tag = $(patsubst %VT,%,$(1))
-CELL_LIBS := $(foreach vt,$(VT_LIST),\
-  $(NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-  $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 MACROS_bank := fakeram_256x128
 MACROS_top := fakeram7_2048x39
 MACROS := $(MACROS_$(LEVEL))
-LIB_FILES := $(CELL_LIBS) $(foreach macro,$(MACROS),$(NLDM)/$(macro).lib)
+
+# $(call corner_libs,CORNER): the cell libraries of every threshold at CORNER (SS, TT or FF), then the macros'
+corner_libs = $(foreach vt,$(VT_LIST),\
+  $(NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(foreach macro,$(MACROS),$(NLDM)/$(macro).lib)
+LIB_FILES := $(call corner_libs,SS)
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-# The top reads the bank as a black box, and its timing from the bank's abstract once that exists. Until then
-# layout lets the bank's missing Liberty cell pass.
+# BLOCK VIEWS
+# The top synthesizes the bank as a black box and places and times it by the bank's abstract and slow view,
+# which the bank's own flow writes into its views folder. With BLOCK_LIBS set empty the bank has no arcs,
+# and layout lets its missing Liberty cell pass.
 BLACKBOXES_top := vds_bank
-BLOCK_LIBS ?=
-LAYPNR_ALLOW = $(if $(and $(filter top,$(LEVEL)),$(if $(strip $(BLOCK_LIBS)),,missing)),--allow ORD-2011)
-TIMING_CHECKS = $(if $(LAYPNR_ALLOW),,clocked timed)
+BANK_VIEW_DIR := build/vds_bank/views
+BLOCK_LEFS_top := $(BANK_VIEW_DIR)/vds_bank.lef
+BLOCK_LIBS_top := $(BANK_VIEW_DIR)/vds_bank_SS.lib
+BLOCK_LEFS := $(BLOCK_LEFS_$(LEVEL))
+BLOCK_LIBS ?= $(BLOCK_LIBS_$(LEVEL))
+LEF_FILES += $(BLOCK_LEFS)
+BLACKBOX_ALLOW = $(if $(and $(filter top,$(LEVEL)),$(if $(strip $(BLOCK_LIBS)),,missing)),ORD-2011)
+TIMING_CHECKS = $(if $(BLACKBOX_ALLOW),,clocked timed)
+
+# The views are written with scan_en free, so they hold the arcs of both modes. The top's case analysis on
+# scan_en then reaches a pin of the model, which laypnr reports as STA-3793 and lets pass here: the arcs that
+# the constant would turn off inside the bank stay timed, which adds paths and hides none.
+MODEL_ALLOW_top := STA-3793
+LAYPNR_ALLOW = $(if $(strip $(BLACKBOX_ALLOW) $(MODEL_ALLOW_$(LEVEL))),\
+  --allow $(subst $(space),$(comma),$(strip $(BLACKBOX_ALLOW) $(MODEL_ALLOW_$(LEVEL)))))
 
 # CELL CHOICE
 # DFFHQx4 has no scan twin, and DFFHQN of other sizes would swap to SDFHx1 at another drive, so synthesis
@@ -112,20 +133,22 @@ LAYOUT_ENV = DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES='$(LIB_FILE
 SETTINGS = $(LIB_FILES) $(BLOCK_LIBS) $(LEF_FILES) $(DONT_USE_LAYOUT) $(SIGNAL_LAYERS) $(SCAN_CHAINS)
 
 # $(call layout_stage,NAME,SCRIPT,INPUT,CHECKS): the stage NAME runs STAGE_DIR/SCRIPT on the database INPUT and
-# ends with laypnr's CHECKS, and with its timing checks where every cell has a timing view
+# ends with laypnr's CHECKS, and with its timing checks where every cell has a timing view. Every stage reads
+# the block views. The recipe's variables are written $$(...), so that they are expanded when the recipe runs
+# and see settings made further down this file, not when $(eval) defines the rule.
 define layout_stage
-$(SUMS)/$(1): $(STAGE_DIR)/$(2) tools/stage.tcl flow/load.tcl flow/checks.tcl $(3) $(SDC_FUNC) $(SDC_SHARED) $(SYNC_FLOPS) $(wildcard flow/scan_*.tcl) FORCE
+$(SUMS)/$(1): $(STAGE_DIR)/$(2) tools/stage.tcl flow/load.tcl flow/checks.tcl $(3) $(SDC_FUNC) $(SDC_SHARED) $(SYNC_FLOPS) $(wildcard flow/scan_*.tcl) $(BLOCK_LEFS) $(BLOCK_LIBS) FORCE
 	$$(call content_stamp,$$(SETTINGS) $(4))
 
 $(LAYOUT_DIR)/$(1).odb: $(SUMS)/$(1)
-	@mkdir -p $(LAYOUT_DIR)/logs
-	@echo "$(DESIGN): $(1)"
+	@mkdir -p $$(LAYOUT_DIR)/logs
+	@echo "$$(DESIGN): $(1)"
 	@start=$$$$(date +%s); \
-	$(LAYOUT_ENV) $(if $(filter %.odb,$(3)),INPUT_DB=$(3),NETLIST=$(3)) OUTPUT_DB=$$@ OUTPUT_DEF=$(LAYOUT_DIR)/$(1).def \
-	STAGE_SCRIPT=$(STAGE_DIR)/$(2) STAGE_CHECKS='$(4) $$(TIMING_CHECKS)' \
-	$(PIN) $(LAYPNR) -exit tools/stage.tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }; \
-	echo "$(DESIGN): $(1) took $$$$(( $$$$(date +%s) - start )) s"
+	$$(LAYOUT_ENV) $(if $(filter %.odb,$(3)),INPUT_DB=$(3),NETLIST=$(3)) OUTPUT_DB=$$@ OUTPUT_DEF=$$(LAYOUT_DIR)/$(1).def \
+	STAGE_SCRIPT=$$(STAGE_DIR)/$(2) STAGE_CHECKS='$(4) $$(TIMING_CHECKS)' \
+	$$(PIN) $$(LAYPNR) -exit tools/stage.tcl > $$(LAYOUT_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -20 $$(LAYOUT_DIR)/logs/$(1).log; exit 1; }; \
+	echo "$$(DESIGN): $(1) took $$$$(( $$$$(date +%s) - start )) s"
 endef
 
 $(eval $(call layout_stage,2_floorplan,floorplan.tcl,$(NETLIST)))
@@ -150,12 +173,35 @@ $(LAYOUT_DIR)/6_dpl.png: $(LAYOUT_DIR)/6_dpl.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_splash -exit $(CURDIR)/flow/picture.tcl > logs/picture.log 2>&1 \
 	  || { tail -20 logs/picture.log; exit 1; }
 
+# BLOCK VIEWS OF THIS LEVEL
+# The abstract and one Liberty view a corner, for the level above. Each corner is written in a laypnr session
+# of its own, because with several corners loaded every view gets the slow corner's clock-to-output. The
+# views come from the placed database with an ideal clock until the bank is routed.
+VIEW_DIR := $(LAYOUT_DIR)/views
+VIEW_SOURCE ?= $(LAYOUT_DIR)/6_dpl.odb
+VIEW_CORNERS := SS TT FF
+SDC_VIEWS := constraints/$(DESIGN)_views.sdc
+
+$(VIEW_DIR)/$(DESIGN).lef: $(VIEW_SOURCE) flow/abstract.tcl
+	@mkdir -p $(VIEW_DIR)/logs
+	@INPUT_DB=$< OUTPUT_LEF=$@ $(PIN) $(LAYPNR) -exit flow/abstract.tcl > $(VIEW_DIR)/logs/abstract.log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/logs/abstract.log; exit 1; }
+
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_SOURCE) $(SDC_VIEWS) $(SDC_SHARED) flow/views.tcl flow/load.tcl tools/stage.tcl
+	@mkdir -p $(VIEW_DIR)/logs
+	@DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES='$(call corner_libs,$*)' DONT_USE='$(DONT_USE_LAYOUT)' \
+	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(SIGNAL_LAYERS) INPUT_DB=$< SDC_FILE=$(SDC_VIEWS) \
+	VIEW_LIBRARY=$(DESIGN)_$* OUTPUT_LIB=$@ STAGE_SCRIPT=flow/views.tcl STAGE_CHECKS= \
+	$(PIN) $(LAYPNR) -exit tools/stage.tcl > $(VIEW_DIR)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/logs/views_$*.log; exit 1; }
+	@echo "$(DESIGN): $(notdir $@) written"
+
 # EARLY SIGN-OFF
 # Constraints and taps of the placed design, by the configuration of this level
 early: $(LAYOUT_DIR)/6_dpl.def
 	signoff run signoff/$(DESIGN).toml --early $<
 
-.PHONY: synth floorplan pdn scan gpl dpl timing picture early
+.PHONY: synth floorplan pdn scan gpl dpl timing picture views early
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/2_floorplan.odb
 pdn: $(LAYOUT_DIR)/3_pdn.odb
@@ -164,35 +210,29 @@ gpl: $(LAYOUT_DIR)/5_gpl.odb
 dpl: $(LAYOUT_DIR)/6_dpl.odb
 timing: $(LAYOUT_DIR)/6_timing_func.rpt $(LAYOUT_DIR)/6_timing_shift.rpt
 picture: $(LAYOUT_DIR)/6_dpl.png
+views: $(VIEW_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
 
 # TOP LEVEL
-# The top places the bank by its abstract, written from the bank's power grid database, where its pins and supply
-# straps are final. BLOCK_LIBS names the bank's timing view; without one the bank is a black box. The stage
-# recipes above were expanded before this section, so the floorplan stage takes the abstract from BANK_LEF.
-BANK_DB ?= build/vds_bank/3_pdn.odb
-export BANK_LEF := build/manisa_vds/vds_bank.lef
+# The bank's views come from the bank's own flow, which a sub-make brings up to date. It runs on every call,
+# and the content stamps of the top's stages then decide whether anything changed.
 ifeq ($(LEVEL),top)
-LEF_FILES += $(BANK_LEF)
-$(SUMS)/2_floorplan: $(BANK_LEF)
+$(BLOCK_LEFS) $(BLOCK_LIBS) &: FORCE
+	$(MAKE) -f tools/flow.mk LEVEL=bank views
 endif
 
-$(BANK_LEF): $(BANK_DB) flow/top/bank_abstract.tcl
-	@mkdir -p $(dir $@)logs
-	@BANK_DB=$< OUTPUT_LEF=$@ $(PIN) $(LAYPNR) -exit flow/top/bank_abstract.tcl \
-	  > $(dir $@)logs/bank_abstract.log 2>&1 || { tail -20 $(dir $@)logs/bank_abstract.log; exit 1; }
-
 # One global route of the placed top, for its overflow and congestion report
-$(LAYOUT_DIR)/6_congestion.rpt: $(LAYOUT_DIR)/6_dpl.odb flow/top/congestion.tcl
-	@$(LAYOUT_ENV) INPUT_DB=$< CONGESTION_REPORT=$@ \
-	$(PIN) $(LAYPNR) -exit flow/top/congestion.tcl > $(LAYOUT_DIR)/logs/6_congestion.log 2>&1 \
+# Limits and pulse width mean nothing before the clock tree, so the probe ends with the timing checks alone.
+$(LAYOUT_DIR)/6_congestion.rpt: $(LAYOUT_DIR)/6_dpl.odb flow/top/congestion.tcl tools/stage.tcl
+	@$(LAYOUT_ENV) INPUT_DB=$< CONGESTION_REPORT=$@ STAGE_SCRIPT=flow/top/congestion.tcl STAGE_CHECKS='$(TIMING_CHECKS)' \
+	$(PIN) $(LAYPNR) -exit tools/stage.tcl > $(LAYOUT_DIR)/logs/6_congestion.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/6_congestion.log; exit 1; }
 	@grep -h "Total.*overflow\|^Total" $(LAYOUT_DIR)/logs/6_congestion.log | tail -3
 
 # Static drop of the placed top from feed points on the chip's bump grid
-$(LAYOUT_DIR)/reports/ir_VDD.csv: $(LAYOUT_DIR)/6_dpl.odb flow/top/ir_estimate.tcl
+$(LAYOUT_DIR)/reports/ir_VDD.csv: $(LAYOUT_DIR)/6_dpl.odb flow/top/ir_estimate.tcl tools/stage.tcl
 	@mkdir -p $(dir $@)
-	@$(LAYOUT_ENV) INPUT_DB=$< REPORTS_DIR=$(dir $@) \
-	$(PIN) $(LAYPNR) -exit flow/top/ir_estimate.tcl > $(LAYOUT_DIR)/logs/ir_estimate.log 2>&1 \
+	@$(LAYOUT_ENV) INPUT_DB=$< REPORTS_DIR=$(dir $@) STAGE_SCRIPT=flow/top/ir_estimate.tcl STAGE_CHECKS='$(TIMING_CHECKS)' \
+	$(PIN) $(LAYPNR) -exit tools/stage.tcl > $(LAYOUT_DIR)/logs/ir_estimate.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/ir_estimate.log; exit 1; }
 	@grep -h "^Net\|Percentage drop" $(LAYOUT_DIR)/logs/ir_estimate.log
 
@@ -203,3 +243,4 @@ check-floorplan: $(LAYOUT_DIR)/6_dpl.odb
 .PHONY: congestion ir check-floorplan
 congestion: $(LAYOUT_DIR)/6_congestion.rpt
 ir: $(LAYOUT_DIR)/reports/ir_VDD.csv
+include tools/backend.mk
