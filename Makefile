@@ -1,10 +1,10 @@
-# Manisa-VDS: make bank-dpl, make top-dpl, make bench, make model, make ci, make signoff
+# Manisa-VDS: make check (the landing checks), make bank-dpl, make top-dpl, make bench, make model
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 4
 
-.PHONY: all cases model-test bench bench-bank early ci signoff help
+.PHONY: all cases model-test bench bench-bank check
 all: bank-dpl top-dpl
 
 # LAYOUT STAGES BY LEVEL
@@ -29,9 +29,9 @@ bench:
 bench-bank:
 	$(SIGNOFF) run signoff/vds_bank.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench_bank
 
-# CONTINUOUS INTEGRATION
-ci:
-	bash .ci/run
+# LANDING CHECKS
+check:
+	bash tests/landing.sh
 
 include formal/model.mk
 include tools/equiv.mk

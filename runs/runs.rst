@@ -1,0 +1,92 @@
+=========
+Run table
+=========
+
+Every run is at the slow corner (SS libraries, 0.63 V, 100 C) with the
+functional constraints, 5% OCV and 30 ps setup uncertainty. Placement runs use
+ideal clocks and estimated wires, and the SRAMs have typical-only views, so
+their slacks are estimates. Cell counts leave out taps, end caps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area
+     - record
+   * - bank-p1
+     - bank
+     - detailed placement
+     - -46.4
+     - -347.1
+     - +17.8
+     - not run
+     - not run
+     - 14,106 synthesized
+     - 53% start
+     - `Bank placement`_
+   * - bank-p5
+     - bank
+     - detailed placement
+     - +78.8
+     - 0
+     - +16.4
+     - 0 (one global route)
+     - not run
+     - 15,480
+     - 52.9% start, 54.1% placed
+     - `Bank placement`_
+   * - top-p3
+     - top
+     - detailed placement
+     - -412.9
+     - -61,427
+     - +21.3
+     - not run
+     - not run
+     - 19,445 synthesized
+     - 76% of core
+     - `Top placement`_
+   * - top-p5
+     - top
+     - global route probe
+     - -63.2
+     - -2,143
+     - +19.8
+     - 0
+     - not run
+     - 19,445 synthesized
+     - 76% of core
+     - `Top placement`_
+   * - top-p6
+     - top
+     - global route probe
+     - +64.2
+     - 0
+     - not recorded
+     - 787 edges
+     - not run
+     - 20,051 synthesized
+     - 76% of core
+     - `Top placement`_
+   * - top-p10
+     - top
+     - global route probe
+     - +97.1
+     - 0
+     - +19.8
+     - 0
+     - not run
+     - 23,526 placed
+     - 76.0% of core
+     - `Top placement`_
+
+.. _Bank placement: bank_placement.rst
+.. _Top placement: top_placement.rst
