@@ -243,6 +243,13 @@ class TileBuilder:
     def row(self, bank, rows_needed=1):
         return self.pool.free_row(bank, rows_needed, self.touched)
 
+    def row_of_parity(self, bank, parity):
+        # row[0] selects the bucket macro
+        while True:
+            row = self.row(bank)
+            if row % 2 == parity:
+                return row
+
     def child(self, key, gap=0, features=None, expect=None):
         px, py, pz = key_coords(key)
         x = 2 * px + self.rng.getrandbits(1)
@@ -251,7 +258,8 @@ class TileBuilder:
         if features is None:
             features = [self.rng.randint(-128, 127) for _ in range(16)]
         spare = self.rng.getrandbits(64) if self.spare_bits else 0
-        if key not in self.slot_of:
+        dropped = expect is not None and expect[0] != MAPPED
+        if key not in self.slot_of and not dropped:
             bank = bank_and_row(key)[0]
             self.slot_of[key] = self.slots[bank]
             self.slots[bank] += 1
@@ -445,6 +453,218 @@ def full_bank_tile(rng, pool, bank):
     return builder.tile
 
 
+def drop_patterns(builder, rotation):
+    banks = [(rotation + i) % BANKS for i in range(BANKS)]
+    hit = (MAPPED, False, 0)
+    assert builder.tile.probe_limit == 0
+
+    # two new keys of one row back to back, a third drops behind them
+    bank = banks[0]
+    row = builder.row(bank)
+    first, second, third = [builder.key(bank, row) for _ in range(3)]
+    builder.child(first, gap=7, expect=(MAPPED, True, 0))
+    builder.child(second, gap=0, expect=(MAPPED, True, 0))
+    builder.child(third, gap=0, expect=(PROBE, False, 0))
+    builder.child(third, gap=0, expect=(PROBE, False, 0))
+    builder.child(first, gap=0, expect=hit)
+    builder.child(second, gap=0, expect=hit)
+
+    # one new key twice back to back
+    bank = banks[1]
+    key = builder.key(bank, builder.row(bank))
+    builder.child(key, gap=7, expect=(MAPPED, True, 0))
+    builder.child(key, gap=0, expect=hit)
+    builder.child(key, gap=0, expect=hit)
+
+    # Row filled two idle cycles apart, then a drop with a child of the first key right behind
+    # it. A follower that waited for the dropped lookup to write the row would hang the tile.
+    bank = banks[2]
+    row = builder.row(bank)
+    first, second, third = [builder.key(bank, row) for _ in range(3)]
+    builder.child(first, gap=7, expect=(MAPPED, True, 0))
+    builder.child(second, gap=2, expect=(MAPPED, True, 0))
+    builder.child(third, gap=2, expect=(PROBE, False, 0))
+    builder.child(first, gap=0, expect=hit)
+    builder.child(third, gap=0, expect=(PROBE, False, 0))
+    builder.child(second, gap=0, expect=hit)
+    builder.filler(2, avoid_bank=bank)
+
+
+def probe_order_patterns(builder, rotation):
+    banks = [(rotation + i) % BANKS for i in range(BANKS)]
+    hit = (MAPPED, False, None)
+    assert builder.tile.probe_limit == 1
+
+    # third key probes, the new key behind it lives in the next row and must not pass it
+    bank = banks[0]
+    row = builder.row(bank, 2)
+    keys = [builder.key(bank, row) for _ in range(3)] + [builder.key(bank, row + 1)]
+    for key, gap, offset in zip(keys, (7, 0, 0, 0), (0, 0, 1, 0)):
+        builder.child(key, gap=gap, expect=(MAPPED, True, offset))
+    for key in (keys[3], keys[2], keys[0], keys[3]):
+        builder.child(key, gap=0, expect=hit)
+
+    # same with one bucket of the next row taken, so the last key probes too
+    bank = banks[1]
+    row = builder.row(bank, 3)
+    resident = builder.key(bank, row + 1)
+    keys = [builder.key(bank, row) for _ in range(3)] + [builder.key(bank, row + 1)]
+    builder.child(resident, gap=7, expect=(MAPPED, True, 0))
+    for key, gap, offset in zip(keys, (3, 0, 0, 0), (0, 0, 1, 1)):
+        builder.child(key, gap=gap, expect=(MAPPED, True, offset))
+    for key in (keys[3], keys[2], resident, keys[1]):
+        builder.child(key, gap=0, expect=hit)
+
+    # same with the new key on an unrelated row
+    bank = banks[2]
+    row = builder.row(bank, 2)
+    keys = [builder.key(bank, row) for _ in range(3)]
+    keys.append(builder.key(bank, builder.row(bank)))
+    for key, gap, offset in zip(keys, (7, 0, 0, 0), (0, 0, 1, 0)):
+        builder.child(key, gap=gap, expect=(MAPPED, True, offset))
+    builder.child(keys[2], gap=0, expect=hit)
+    builder.child(keys[3], gap=0, expect=hit)
+
+    # row filled two idle cycles apart, third key probes into the next row, first key follows
+    bank = banks[3]
+    row = builder.row(bank, 2)
+    first, second, third = [builder.key(bank, row) for _ in range(3)]
+    builder.child(first, gap=7, expect=(MAPPED, True, 0))
+    builder.child(second, gap=2, expect=(MAPPED, True, 0))
+    builder.child(third, gap=2, expect=(MAPPED, True, 1))
+    builder.child(first, gap=0, expect=(MAPPED, False, 0))
+    builder.child(third, gap=0, expect=(MAPPED, False, 1))
+    builder.child(second, gap=0, expect=(MAPPED, False, 0))
+
+    # key inserted one row down, its own children right behind it
+    bank = banks[0]
+    row = builder.row(bank, 2)
+    holders = [builder.key(bank, row) for _ in range(2)]
+    moved = builder.key(bank, row)
+    builder.child(holders[0], gap=7, expect=(MAPPED, True, 0))
+    builder.child(holders[1], gap=1, expect=(MAPPED, True, 0))
+    builder.child(moved, gap=4, expect=(MAPPED, True, 1))
+    builder.child(moved, gap=0, expect=(MAPPED, False, 1))
+    builder.child(moved, gap=0, expect=(MAPPED, False, 1))
+    builder.filler(2, avoid_bank=bank)
+
+
+def write_first_pattern(builder, bank, parity):
+    # A, B and D are new on pairs 0, 1 and 0, then B and A again back to back, so the second A
+    # reads pair 0 in the cycle that D's new row is written there. A and B sit on rows of
+    # both parities, because two buffered rows on one bucket macro would stall the issue.
+    hit = (MAPPED, False, 0)
+    builder.match_parity(bank, 0)
+    first = builder.key(bank, builder.row_of_parity(bank, parity))
+    second = builder.key(bank, builder.row_of_parity(bank, 1 - parity))
+    third = builder.key(bank, builder.row(bank))
+    builder.child(first, gap=7, expect=(MAPPED, True, 0))
+    builder.child(second, gap=0, expect=(MAPPED, True, 0))
+    builder.child(third, gap=0, expect=(MAPPED, True, 0))
+    builder.child(second, gap=0, expect=hit)
+    builder.child(first, gap=0, expect=hit)
+    assert [builder.slot_of[key] % 2 for key in (first, second, third)] == [0, 1, 0]
+    builder.child(third, gap=2, expect=hit)
+    builder.child(first, gap=0, expect=hit)
+
+
+def insert_merge_pattern(builder, bank, parity, spacer):
+    # X, A and B are new back to back on rows of one bucket macro, A and B in one row. X leaves
+    # the insert buffer in the cycle A is pushed, so A takes a higher entry than the one X
+    # frees, and B's image of the row comes while the lookup behind reads that macro. A buffer
+    # that did not merge would put B's image in the lower entry, write it first and then
+    # overwrite it with A's, and B's later children would insert B again.
+    hit = (MAPPED, False, 0)
+    home = builder.row_of_parity(bank, parity)
+    other = builder.key(bank, builder.row_of_parity(bank, parity))
+    first, second = builder.key(bank, home), builder.key(bank, home)
+    if spacer:
+        # present parents on the other macro and on this one, to follow B
+        near = builder.key(bank, builder.row_of_parity(bank, 1 - parity))
+        far = builder.key(bank, builder.row_of_parity(bank, parity))
+        builder.child(near, gap=7, expect=(MAPPED, True, 0))
+        builder.child(far, gap=2, expect=(MAPPED, True, 0))
+    builder.child(other, gap=7, expect=(MAPPED, True, 0))
+    builder.child(first, gap=0, expect=(MAPPED, True, 0))
+    builder.child(second, gap=0, expect=(MAPPED, True, 0))
+    if spacer:
+        builder.child(near, gap=0, expect=hit)
+        builder.child(far, gap=0, expect=hit)
+    else:
+        builder.child(first, gap=1, expect=hit)
+
+    # after the buffer has drained
+    builder.child(second, gap=7, expect=hit)
+    builder.child(first, gap=0, expect=hit)
+    builder.child(other, gap=0, expect=hit)
+    builder.child(second, gap=7, expect=hit)
+
+
+def slow_chain(builder, bank):
+    # rows r to r+15 full of their own keys but one bucket, a key of r stored at r+15, one dropped
+    row = builder.row(bank, 16)
+    residents = []
+    for step in range(16):
+        for _ in range(1 if step == 15 else 2):
+            residents.append(builder.key(bank, row + step))
+            builder.child(residents[-1], gap=0, expect=(MAPPED, True, 0))
+    deep = builder.key(bank, row)
+    dropped = builder.key(bank, row)
+    builder.child(deep, gap=1, expect=(MAPPED, True, 15))
+    builder.child(dropped, gap=0, expect=(PROBE, False, 15))
+    return residents, deep, dropped
+
+
+def slow_bank_tile(rng, pool, head_bank):
+    builder = TileBuilder(rng, pool, OP_SUM, 15)
+    home = (MAPPED, False, 0)
+    deep_hit = (MAPPED, False, 15)
+    deep_drop = (PROBE, False, 15)
+    chains = [slow_chain(builder, bank) for bank in range(BANKS)]
+
+    # Three slow children head the ROB while 96 quick ones to the other banks follow back to
+    # back. The ROB fills, and the 65th child must wait until the head retires.
+    residents, deep, dropped = chains[head_bank]
+    builder.child(deep, gap=7, expect=deep_hit)
+    builder.child(dropped, gap=0, expect=deep_drop)
+    builder.child(deep, gap=0, expect=deep_hit)
+    others = [bank for bank in range(BANKS) if bank != head_bank]
+    quick = []
+    for count in range(96):
+        other = others[count % len(others)]
+        if count < 30:
+            quick.append(builder.key(other, builder.row(other)))
+            builder.child(quick[-1], gap=0, expect=(MAPPED, True, 0))
+        else:
+            builder.child(rng.choice(quick), gap=0, expect=home)
+
+    # probing child and first-row hit of one bank back to back
+    builder.child(deep, gap=7, expect=deep_hit)
+    builder.child(residents[0], gap=0, expect=home)
+    builder.child(dropped, gap=0, expect=deep_drop)
+    builder.child(residents[5], gap=0, expect=home)
+
+    # Slow children fill each bank's FIFO in turn and the input stalls on its credits. A lost
+    # or extra credit then shows as a hang or a dropped request in the quick run behind.
+    for residents, deep, dropped in chains:
+        for _ in range(6):
+            builder.child(deep, gap=0, expect=deep_hit)
+            builder.child(dropped, gap=0, expect=deep_drop)
+        for key in residents[:12]:
+            builder.child(key, gap=0, expect=home)
+
+    # three parents of one pair in turn stall on pair conflicts and fill the FIFO again
+    residents, deep, _ = chains[head_bank]
+    pair = [key for key in residents if builder.slot_of[key] % 2 == 0][:3]
+    for _ in range(15):
+        for key in pair:
+            builder.child(key, gap=0, expect=home)
+    for count in range(40):
+        builder.child(residents[count % len(residents)], gap=0, expect=home)
+    builder.child(deep, gap=0, expect=deep_hit)
+    return builder.tile
+
+
 def hazard_case(rng):
     pool = KeyPool(rng)
     tiles = []
@@ -457,6 +677,22 @@ def hazard_case(rng):
         builder = TileBuilder(rng, pool, op, 4)
         same_parent_patterns(builder, rotation=number + 1)
         tiles.append(builder.tile)
+
+    builder = TileBuilder(rng, pool, OP_SUM, 0)
+    drop_patterns(builder, rotation=1)
+    write_first_pattern(builder, bank=3, parity=0)
+    insert_merge_pattern(builder, bank=0, parity=1, spacer=False)
+    insert_merge_pattern(builder, bank=2, parity=0, spacer=True)
+    tiles.append(builder.tile)
+
+    builder = TileBuilder(rng, pool, OP_MAX, 1)
+    probe_order_patterns(builder, rotation=2)
+    write_first_pattern(builder, bank=1, parity=1)
+    insert_merge_pattern(builder, bank=3, parity=0, spacer=True)
+    insert_merge_pattern(builder, bank=1, parity=1, spacer=False)
+    tiles.append(builder.tile)
+
+    tiles.append(slow_bank_tile(rng, pool, head_bank=2))
     return tiles
 
 

@@ -1,5 +1,6 @@
 import filecmp
 import os
+import random
 import sys
 import tempfile
 import unittest
@@ -142,6 +143,26 @@ class TileTest(unittest.TestCase):
         self.assertEqual(len(entries(result)), MAP_CHILDREN)
         self.assertEqual(len(result.map_beats), 16 + MAP_CHILDREN // 4)
         self.assertTrue(result.map_beats[-1][2])
+
+
+class BuilderTest(unittest.TestCase):
+    def test_slots_follow_the_model(self):
+        # the directed patterns pick feature pairs from the builder's own slot count
+        rng = random.Random(5)
+        builder = gen_cases.TileBuilder(rng, gen_cases.KeyPool(rng), OP_SUM, 0)
+        row = builder.row(1)
+        keys = [builder.key(1, row) for _ in range(3)]
+        builder.child(keys[0], expect=(MAPPED, True, 0))
+        builder.child(keys[1], expect=(MAPPED, True, 0))
+        builder.child(keys[2], expect=(PROBE, False, 0))
+        later = builder.key(1, builder.row(1))
+        builder.child(later, expect=(MAPPED, True, 0))
+
+        tile = builder.tile
+        result = run_tile([tdata for _, tdata in tile.children], tile.op, tile.probe_limit)
+        self.assertEqual(result.mapped[3][1].slot, builder.slot_of[later])
+        self.assertEqual(builder.slot_of[later], 2)
+        self.assertNotIn(keys[2], builder.slot_of)
 
 
 class CaseFileTest(unittest.TestCase):

@@ -34,7 +34,7 @@ cases_current() {
 
 # SIGN-OFF GROUPS
 top_function() {
-  signoff run signoff/manisa_vds.toml -j "$JOBS" --only lock,design,bench,mutants --out build/signoff/ci_top
+  signoff run signoff/manisa_vds.toml -j "$JOBS" --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 }
 
 bank_function() {
