@@ -62,23 +62,27 @@ module vds_feat_out (
   wire out_valid_port = out_valid & port_enable;
   wire handshake      = out_valid_port & m_feat_tready;
   wire load           = ~buffer_empty & (~out_valid | handshake);
-  wire [256:0] out_word;
+  wire [255:0] out_word;
+  reg          out_last;             // reset, so TLAST is never unknown
 
-  vds_gated_reg #(.WIDTH(257)) u_out_reg (
+  vds_gated_reg #(.WIDTH(256)) u_out_reg (
     .clk     (clk),
     .enable  (load),
     .scan_en (scan_en),
-    .d       (head_word[256:0]),
+    .d       (head_word[255:0]),
     .q       (out_word)
   );
 
   always @(posedge clk) begin
     if (!reset_n) begin
       out_valid <= 1'b0;
+      out_last  <= 1'b0;
       write_ptr <= 4'd0;
       read_ptr  <= 4'd0;
     end else begin
       out_valid <= load | (out_valid & ~handshake);
+      if (load)
+        out_last <= head_word[256];
       if (push)
         write_ptr <= write_ptr + 4'd1;
       if (load)
@@ -90,9 +94,9 @@ module vds_feat_out (
   // A credit goes back to the row's own bank when the row leaves the buffer.
   assign drain_credit = load ? (4'b0001 << head_word[258:257]) : 4'd0;
 
-  assign m_feat_tdata  = out_word[255:0];
-  assign m_feat_tlast  = out_word[256];
+  assign m_feat_tdata  = out_word;
+  assign m_feat_tlast  = out_last;
   assign m_feat_tvalid = out_valid_port;
-  assign feat_done     = handshake & out_word[256];
+  assign feat_done     = handshake & out_last;
 
 endmodule

@@ -321,23 +321,28 @@ module vds_map_stream (
 
   // OUTPUT STAGE
   reg        out_valid;
-  reg [66:0] out_word;
+  reg [63:0] out_word;
+  reg [2:0]  out_side;           // TLAST and TUSER, reset so they are never unknown
 
   wire out_valid_port = out_valid & port_enable;
   wire handshake      = out_valid_port & m_map_tready;
   wire load           = (beat_count != 3'd0) & (~out_valid | handshake);
+  wire [66:0] out_next = beat_entry[beat_read_ptr[1:0]];
 
   always @(posedge clk)
     if (load)
-      out_word <= beat_entry[beat_read_ptr[1:0]];
+      out_word <= out_next[63:0];
 
   always @(posedge clk) begin
     if (!reset_n) begin
       out_valid      <= 1'b0;
+      out_side       <= 3'd0;
       beat_write_ptr <= 3'd0;
       beat_read_ptr  <= 3'd0;
     end else begin
       out_valid <= load | (out_valid & ~handshake);
+      if (load)
+        out_side <= out_next[66:64];
       if (beat_push)
         beat_write_ptr <= beat_write_ptr + 3'd1;
       if (load)
@@ -345,10 +350,10 @@ module vds_map_stream (
     end
   end
 
-  assign m_map_tdata  = out_word[63:0];
-  assign m_map_tuser  = out_word[65:64];
-  assign m_map_tlast  = out_word[66];
+  assign m_map_tdata  = out_word;
+  assign m_map_tuser  = out_side[1:0];
+  assign m_map_tlast  = out_side[2];
   assign m_map_tvalid = out_valid_port;
-  assign map_done     = handshake & out_word[66];
+  assign map_done     = handshake & out_side[2];
 
 endmodule
