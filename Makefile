@@ -35,3 +35,4 @@ check:
 
 include formal/model.mk
 include tools/equiv.mk
+include tools/own.mk
