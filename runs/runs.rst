@@ -43,6 +43,17 @@ their slacks are estimates. Cell counts leave out taps, end caps and fill.
      - 15,480
      - 52.9% start, 54.1% placed
      - `Bank placement`_
+   * - bank-b7
+     - bank
+     - GDS, sign-off bank-s3
+     - +38.6 (sign-off)
+     - 0
+     - +7.7 at FF (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 21,195
+     - 3,310 um2, 56.2%
+     - `Bank back end`_
    * - top-p3
      - top
      - detailed placement
@@ -90,3 +101,4 @@ their slacks are estimates. Cell counts leave out taps, end caps and fill.
 
 .. _Bank placement: bank_placement.rst
 .. _Top placement: top_placement.rst
+.. _Bank back end: bank_backend.rst
