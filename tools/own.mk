@@ -73,6 +73,11 @@ own-flat-run:
 	$(call own_run,flat_$(LEVEL)_$(MODE)_$(CORNER),$(OWN_OUTS) LEVEL=$(LEVEL) MODE=$(MODE) CORNER=$(CORNER) \
 	  LIB_FILES='$(call own_libs,$(CORNER))' $(OWN_PIN) sta -no_splash -threads $(OWN_THREADS) -exit signoff/own/flat_timing.tcl)
 
+# ECO BUDGETS ON THE BASE LAYOUT
+# The routed base top timed with the ECO revision's port budgets, at the slow corner
+own-eco-budgets:
+	$(OWN_MAKE) own-flat-run LEVEL=top MODE=eco CORNER=SS
+
 # LAYOUT TARGETS
 # The bank's starting utilisation comes from its floorplan database, which only laypnr reads
 own-layout-%:
@@ -90,4 +95,4 @@ own-bank own-top: own-%:
 	echo "own checks of $*: all passed"
 
 # The checks of one level are matched by pattern, so only these are phony
-.PHONY: own-bank own-top own-fourstate own-flat-run
+.PHONY: own-bank own-top own-fourstate own-flat-run own-eco-budgets
