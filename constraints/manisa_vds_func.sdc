@@ -37,10 +37,21 @@ set_input_delay {*}$core_clock -min 0 [get_ports m_map_tready]
 
 # SCAN PORTS
 # South edge, timed like the map stream. With scan_en low only the path from each chain's last flop remains.
-set_input_delay {*}$core_clock -max 500 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+# Chain 63 holds the pclk registers, so its two ports are timed on pclk, as in the shift mode.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 63} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_clock -max 500 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core_clock -max 500 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_outputs]
+set_input_delay {*}$apb_clock -max 500 [get_ports {scan_in[63]}]
+set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[63]}]
+set_output_delay {*}$apb_clock -max 500 [get_ports {scan_out[63]}]
+set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[63]}]
 
 # APB
 set apb_inputs [get_ports {paddr[*] psel penable pwrite pwdata[*]}]

@@ -11,6 +11,7 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file (.lyt) with the layer map")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--gds", nargs="+", required=True)
+    parser.add_argument("--blocks", nargs="*", default=[], help="GDS of hardened blocks, placed as their own cells")
     parser.add_argument("--empty", default="", help="cells that may stay without a layout (regular expression)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -30,6 +31,29 @@ def main():
     # Cell layouts replace the empty cells that the DEF left for each master
     for gds in args.gds:
         layout.read(gds)
+
+    # A block's GDS carries the kit's cells too. Cells that are already read are kept as they are, so the
+    # block's copies are not laid over them a second time.
+    block_options = db.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+    def shape_count(cell):
+        return sum(cell.shapes(layer).size() for layer in layout.layer_indexes())
+
+    # Cells that the DEF made from LEF stay ghost cells after the kit's GDS has filled them, and the reader
+    # fills a ghost cell again. The filled ones lose the mark first.
+    if args.blocks:
+        for cell in layout.each_cell():
+            if not cell.is_empty():
+                cell.ghost_cell = False
+
+    for gds in args.blocks:
+        shapes_before = {cell.cell_index(): (cell.name, shape_count(cell)) for cell in layout.each_cell()
+                         if not cell.is_empty()}
+        layout.read(gds, block_options)
+        changed = [name for index, (name, count) in shapes_before.items()
+                   if not layout.is_valid_cell_index(index) or shape_count(layout.cell(index)) != count]
+        if changed:
+            sys.exit(f"{gds} changed cells that were already read: {', '.join(sorted(changed)[:5])}")
 
     allowed = re.compile(args.empty) if args.empty else None
     missing = []

@@ -136,6 +136,19 @@ foreach bank $banks {
   snap_toward $bank $toward_x $toward_y
 }
 
+# The map and coordinate macros have their pins on M4 at the track pitch, so each is lifted off the core's
+# edge by the few nanometres that put its pins on the M4 tracks, or the router finds no access to them.
+lassign [track_step M4 y] origin_y step_y
+foreach ram $rams {
+  set box [[pin_on_layer $ram M4] getBBox]
+  set offset [expr {(([$box yMin] + [$box yMax]) / 2 - $origin_y) % $step_y}]
+  if {$offset == 0} continue
+  lassign [$ram getLocation] x y
+  $ram setPlacementStatus PLACED
+  $ram setLocation $x [expr {$y + $step_y - $offset}]
+  $ram setPlacementStatus LOCKED
+}
+
 # KEEP-OUTS
 foreach inst [concat $rams $banks] {
   set margin [expr {round($macro_halo * $dbu)}]

@@ -37,6 +37,43 @@ add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M8} -cut_pitch 0.078
 
 pdngen
+
+# The south banks' VDD straps end inside the first M8 strap north of the bank, where the core grid's
+# stack from an M5 strap in the channel reaches M8 too. The two stacks' V7 cuts and M7 ends then crowd each
+# other and break the cut and end-of-line rules. The core stack's M6 to M7 and M7 to M8 vias are taken out
+# there: the M5 strap meets M8 at the next M8 strap, and the bank strap meets this one through its own via.
+set block [ord::get_db_block]
+proc upper_vias {net} {
+  set found {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via ne "NULL" && [[$via getBottomLayer] getName] in {M6 M7}} { lappend found $box }
+    }
+  }
+  return $found
+}
+set removed 0
+foreach net_name {VDD VSS} {
+  set vias [upper_vias [$block findNet $net_name]]
+  set wide [lmap box $vias {
+    expr {[$box getDX] > 300 && [[[$box getBlockVia] getBottomLayer] getName] eq "M7" ? $box : [continue]}
+  }]
+  foreach box $vias {
+    if {[$box getDX] > 300} continue
+    foreach strap_via $wide {
+      if {[$box xMin] < [$strap_via xMax] && [$box xMax] > [$strap_via xMin] &&
+          [$box yMin] < [$strap_via yMax] && [$box yMax] > [$strap_via yMin]} {
+        odb::dbSBox_destroy $box
+        incr removed
+        break
+      }
+    }
+  }
+}
+puts "core grid vias taken out under bank strap vias: $removed"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_db $::env(OUTPUT_DB)

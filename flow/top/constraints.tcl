@@ -1,0 +1,27 @@
+# CONSTRAINTS BEHIND THE TREE
+# As in the bank's stages, the repairs see scan_en free, so that the chains' hold checks are repaired. At the
+# top scan_en also reaches the pclk chain, and its setup budget is that of the shift mode's 10 ns period,
+# which sign-off times on its own. Its setup paths are left out here and its hold paths kept.
+proc read_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+
+  # Inputs that nothing reads (the ignored child bits, the byte-address bits and the unused write data) time
+  # nothing. The timer counts such a port as an unconstrained endpoint once its delay refers to a register's
+  # clock pin, so these take a delay on their clock alone.
+  set apb_inputs [get_ports {paddr[*] pwdata[*]}]
+  foreach port [all_inputs] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net]]} continue
+    set clock [expr {$port in $apb_inputs ? "pclk" : "clk"}]
+    set_input_delay -clock $clock -max 0 $port
+    set_input_delay -clock $clock -min 0 $port
+  }
+}
+read_constraints

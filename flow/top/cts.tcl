@@ -1,0 +1,165 @@
+source flow/load_corners.tcl
+source flow/top/constraints.tcl
+source flow/summary.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc box_um {inst} {
+  set box [$inst getBBox]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($::dbu)}}]
+}
+
+proc pin_um {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+proc place_cell {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x * $::dbu - [$master getWidth] / 2)}] [expr {round($y * $::dbu - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "vds_bank"} { lappend banks $inst }
+}
+lassign [box_um [$block findInst u_bank2]] - - - north_bank_top
+
+# DRAIN ROWS
+# A drain row leaves its bank's pin on the horizontal channel, climbs over a northern bank on M7 and runs
+# along the north band to its column register. The bank's BUFx2 port driver cannot carry the 134 to 148 um
+# over the bank within the slew limit, so each row gets a BUFx4 in the channel next to its pin, which drives
+# the part over the bank, and another where the row enters the band, straight above the pin. Both nets up to
+# the band stay closed to the repairs, because no cell may stand over the bank. The part in the band is open
+# to them, so that the rows can also be padded for hold there, where the bank's fast view launches early.
+# The pins of a bank lie about a cell width apart, so a bank's channel repeaters take four rows in turn on
+# its side of the channel; in one row legalisation pushed some of them 30 um away from their pins.
+lassign [box_um [$block findInst u_bank0]] - - - south_bank_top
+lassign [box_um [$block findInst u_bank2]] - north_bank_bottom - -
+set band_y [expr {$north_bank_top + 2.0}]
+set channel_y [expr {($south_bank_top + $north_bank_bottom) / 2}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set repeaters 0
+foreach pin [get_pins {u_bank*/drn_data[*] u_bank*/drn_valid u_bank*/drn_last}] {
+  lassign [pin_um [$block findITerm [get_full_name $pin]]] driver_x driver_y
+  set name [string map {/ _ [ _ ] {}} [get_full_name $pin]]
+  set turn [expr {($repeaters / 2) % 4}]
+  if {$driver_y < $channel_y} {
+    set near_y [expr {$south_bank_top + 2.0 + $turn * $row_height}]
+  } else {
+    set near_y [expr {$north_bank_bottom - 2.0 - $turn * $row_height}]
+  }
+  foreach {stage y} [list band $band_y channel $near_y] {
+    set net [get_nets -of_objects $pin]
+    unset_dont_touch $net
+    insert_buffer -net [get_full_name $net] -buffer_cell BUFx4_ASAP7_75t_L -location [list $driver_x $y] \
+      -buffer_name drain_${stage}_$name -net_name drain_row_$name
+    incr repeaters
+  }
+  set_dont_touch [get_nets -of_objects $pin]
+  set channel [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $channel -filter "direction == output"]]
+}
+puts "drain rows: $repeaters repeaters, in the channel and at y $band_y um"
+
+# BANK CLOCK TRUNK
+# The four bank clock pins meet at the centre of the array. A trunk of buffers brings the clock there from
+# the pin at the south-west corner: up the map channel to the height of the array's centre, over the west
+# column's macros and along the horizontal bank channel. Its last buffer stands at the centre and drives the
+# four pins alone. The tree builder then takes the trunk as a buffer with the banks' insertion delay behind
+# it, and delays the top's own registers and macros to match.
+lassign [box_um [$block findInst u_map0.u_ram]] - - map0_east -
+lassign [box_um [$block findInst u_map1.u_ram]] map1_west - - -
+set centre_x 0.0
+set centre_y 0.0
+foreach bank $banks {
+  lassign [pin_um [$bank findITerm clk]] x y
+  set centre_x [expr {$centre_x + $x / 4}]
+  set centre_y [expr {$centre_y + $y / 4}]
+}
+set port_box [[$block findBTerm clk] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set map_channel_x [expr {($map0_east + $map1_west) / 2}]
+set trunk_path [list $port_x 0.0 $map_channel_x 4.0 $map_channel_x $centre_y $centre_x $centre_y]
+
+# Buffers at even steps from next to the pin to the centre. A step that falls on a macro moves east past it.
+set trunk_stages 4
+set trunk_length 0.0
+foreach {x0 y0} [lrange $trunk_path 0 end-2] {x1 y1} [lrange $trunk_path 2 end] {
+  set trunk_length [expr {$trunk_length + abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+set macro_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [box_um $inst] : [continue]}}]
+set stops {}
+for {set stage 0} {$stage < $trunk_stages} {incr stage} {
+  set distance [expr {5.0 + $stage * ($trunk_length - 5.0) / ($trunk_stages - 1)}]
+  foreach {x0 y0} [lrange $trunk_path 0 end-2] {x1 y1} [lrange $trunk_path 2 end] {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $length} break
+    set distance [expr {$distance - $length}]
+  }
+  set x [expr {$x0 + ($x1 - $x0) * $distance / $length}]
+  set y [expr {$y0 + ($y1 - $y0) * $distance / $length}]
+  foreach box $macro_boxes {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} { set x [expr {$right + 2.0}] }
+  }
+  lappend stops [list $x $y]
+}
+
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set driven [$block findNet clk]
+set trunk_cells {}
+set stage 0
+foreach stop $stops {
+  incr stage
+  set buffer [odb::dbInst_create $block $trunk_master clkbuf_trunk_$stage]
+  [$buffer findITerm A] connect $driven
+  set driven [odb::dbNet_create $block clknet_trunk_$stage]
+  $driven setSigType CLOCK
+  [$buffer findITerm Y] connect $driven
+  place_cell $buffer {*}$stop
+  lappend trunk_cells $buffer
+}
+foreach bank $banks {
+  set pin [$bank findITerm clk]
+  $pin disconnect
+  $pin connect $driven
+}
+puts [format "bank clock trunk: %.0f um, %d buffers, the last at (%.1f, %.1f)" \
+  $trunk_length $trunk_stages $centre_x $centre_y]
+
+global_connect
+detailed_placement
+set_dont_touch [concat [lmap cell $trunk_cells {get_cells [$cell getName]}] \
+  [get_nets clknet_trunk_*]]
+
+# TREE
+# LVT buffers only. -max_skew bounds the top's own tree, its routing reserve included; the banks add up to
+# about 32 ps inside.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -max_skew 40
+
+# CONSTRAINTS BEHIND THE TREE
+set ::clock_tree_built 1
+read_constraints
+
+# REPAIR
+# Hold is repaired at both corners without a margin of the flow's own, since the constraints' 10 ps of hold
+# uncertainty stand for it and a margin on this deep tree costs thousands of buffers. Most of them go on the
+# scan chains, more than the default cap allows.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -hold -hold_margin 0 -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+stage_summary cts
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes {slow fast}
+
+write_db $::env(OUTPUT_DB)
