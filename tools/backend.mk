@@ -5,7 +5,9 @@
 # another library name.
 MACRO_LIBS := $(foreach macro,$(MACROS),$(NLDM)/$(macro).lib)
 FAST_MACRO_LIBS := $(foreach macro,$(MACROS),$(LAYOUT_DIR)/libs/$(macro)_fast.lib)
-FAST_LIB_FILES := $(filter-out $(MACRO_LIBS),$(subst _SS_,_FF_,$(LIB_FILES))) $(FAST_MACRO_LIBS)
+FAST_BLOCK_LIBS_top := $(BANK_VIEW_DIR)/vds_bank_FF.lib
+FAST_LIB_FILES := $(filter-out $(MACRO_LIBS),$(subst _SS_,_FF_,$(LIB_FILES))) $(FAST_MACRO_LIBS) \
+  $(FAST_BLOCK_LIBS_$(LEVEL))
 LAYOUT_ENV += FAST_LIB_FILES='$(FAST_LIB_FILES)'
 BACKEND_SHARED := flow/load_corners.tcl flow/summary.tcl $(FAST_LIB_FILES)
 
@@ -22,24 +24,30 @@ $(eval $(call layout_stage,8_grt,grt.tcl,$(LAYOUT_DIR)/7_cts.odb,placement))
 $(eval $(call layout_stage,9_drt,drt.tcl,$(LAYOUT_DIR)/8_grt.odb,placement routed route_violations))
 $(eval $(call layout_stage,10_final,final.tcl,$(LAYOUT_DIR)/9_drt.odb,placement routed route_violations))
 BACKEND_STAGES := 7_cts 8_grt 9_drt 10_final
-$(addprefix $(SUMS)/,$(BACKEND_STAGES)): $(BACKEND_SHARED)
+$(addprefix $(SUMS)/,$(BACKEND_STAGES)): $(BACKEND_SHARED) $(wildcard $(STAGE_DIR)/constraints.tcl)
 $(foreach stage,$(BACKEND_STAGES),$(LAYOUT_DIR)/$(stage).odb): LAYPNR_ALLOW += --allow STA-1122 --allow STA-1556 --allow DRT-9890
 
+# At the top the slow libraries of these stages take the bank's slow view, and the fast ones its fast view
+$(foreach stage,$(BACKEND_STAGES),$(LAYOUT_DIR)/$(stage).odb): private LIB_FILES += $(BLOCK_LIBS)
+
 FINAL_FILES := $(addprefix $(LAYOUT_DIR)/,final.def final.v final.spef)
-$(FINAL_FILES): $(LAYOUT_DIR)/10_final.odb
+$(FINAL_FILES): $(LAYOUT_DIR)/10_final.odb ;
 
 # GDS
 # KLayout streams the routed DEF with the platform's layer map and puts in the kit's cell layouts as
-# instances. The SRAM has no layout in the kit and stays an empty cell. The script stops at any via of the
+# instances, and at the top each bank instance takes the bank's own GDS as its cell. The SRAMs have no layout
+# in the kit and stay empty cells. The script stops at any via of the
 # LEFs that the DEF names and the GDS lacks, since a DEF read without the technology LEF loses its vias with
 # a warning only.
 empty :=
 space := $(empty) $(empty)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CELL_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/merge_gds.py
+BLOCK_GDS_top := build/vds_bank/final.gds
+BLOCK_GDS := $(BLOCK_GDS_$(LEVEL))
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/merge_gds.py $(BLOCK_GDS)
 	@$(PIN) $(KLAYOUT_PYTHON) flow/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(LEF_FILES) --gds $(CELL_GDS) --empty '$(subst $(space),|,$(MACROS))' \
+	  --lef $(abspath $(LEF_FILES)) --gds $(CELL_GDS) $(if $(BLOCK_GDS),--blocks $(BLOCK_GDS)) --empty '$(subst $(space),|,$(MACROS))' \
 	  --out $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
 	@tail -1 $(LAYOUT_DIR)/logs/gds.log
@@ -63,3 +71,17 @@ drt: $(LAYOUT_DIR)/9_drt.odb
 final: $(LAYOUT_DIR)/10_final.odb
 gds: $(LAYOUT_DIR)/final.gds
 final-picture: $(LAYOUT_DIR)/final.png
+
+# TOP LEVEL
+# The bank's fast view comes from the same sub-make as its slow one. The top's clock trunk to the bank pins is
+# built by hand and kept from the tree builder, which says so for the net at the pins (CTS-9354). The repair
+# after detailed routing asks for an antenna check, which the technology LEF cannot give (ANT-9700).
+ifeq ($(LEVEL),top)
+$(FAST_BLOCK_LIBS_top): $(BLOCK_LIBS) ;
+$(LAYOUT_DIR)/7_cts.odb: private LAYPNR_ALLOW += --allow CTS-9354
+$(SUMS)/8_grt: tools/top_repair.tcl
+$(LAYOUT_DIR)/8_grt.odb: private LAYOUT_ENV += TOOL_SETTINGS=tools/top_repair.tcl
+$(SUMS)/9_drt: tools/top_routed_repair.tcl
+$(LAYOUT_DIR)/9_drt.odb: private LAYOUT_ENV += TOOL_SETTINGS=tools/top_routed_repair.tcl
+$(LAYOUT_DIR)/9_drt.odb: private LAYPNR_ALLOW += --allow ANT-9700
+endif

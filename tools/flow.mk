@@ -176,9 +176,11 @@ $(LAYOUT_DIR)/6_dpl.png: $(LAYOUT_DIR)/6_dpl.def flow/picture.tcl
 # BLOCK VIEWS OF THIS LEVEL
 # The abstract and one Liberty view a corner, for the level above. Each corner is written in a laypnr session
 # of its own, because with several corners loaded every view gets the slow corner's clock-to-output. The
-# views come from the placed database with an ideal clock until the bank is routed.
+# views come from the routed and filled database with its extracted parasitics and its built clock tree, so
+# every arc holds the block's own clock latency and the clock pin carries it as its clock tree path.
 VIEW_DIR := $(LAYOUT_DIR)/views
-VIEW_SOURCE ?= $(LAYOUT_DIR)/6_dpl.odb
+VIEW_SOURCE ?= $(LAYOUT_DIR)/10_final.odb
+VIEW_SPEF ?= $(LAYOUT_DIR)/final.spef
 VIEW_CORNERS := SS TT FF
 SDC_VIEWS := constraints/$(DESIGN)_views.sdc
 
@@ -187,10 +189,10 @@ $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_SOURCE) flow/abstract.tcl
 	@INPUT_DB=$< OUTPUT_LEF=$@ $(PIN) $(LAYPNR) -exit flow/abstract.tcl > $(VIEW_DIR)/logs/abstract.log 2>&1 \
 	  || { tail -20 $(VIEW_DIR)/logs/abstract.log; exit 1; }
 
-$(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_SOURCE) $(SDC_VIEWS) $(SDC_SHARED) flow/views.tcl flow/load.tcl tools/stage.tcl
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_SOURCE) $(VIEW_SPEF) $(SDC_VIEWS) $(SDC_SHARED) flow/views.tcl flow/load.tcl tools/stage.tcl
 	@mkdir -p $(VIEW_DIR)/logs
 	@DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES='$(call corner_libs,$*)' DONT_USE='$(DONT_USE_LAYOUT)' \
-	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(SIGNAL_LAYERS) INPUT_DB=$< SDC_FILE=$(SDC_VIEWS) \
+	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(SIGNAL_LAYERS) INPUT_DB=$< VIEW_SPEF=$(VIEW_SPEF) SDC_FILE=$(SDC_VIEWS) \
 	VIEW_LIBRARY=$(DESIGN)_$* OUTPUT_LIB=$@ STAGE_SCRIPT=flow/views.tcl STAGE_CHECKS= \
 	$(PIN) $(LAYPNR) -exit tools/stage.tcl > $(VIEW_DIR)/logs/views_$*.log 2>&1 \
 	  || { tail -20 $(VIEW_DIR)/logs/views_$*.log; exit 1; }
