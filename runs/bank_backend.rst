@@ -60,11 +60,19 @@ Sign-off runs
     bank-s1  FAIL  bench, coverage, mutants, gatesim, power, ir, record
     bank-s2  FAIL  record                                 9 min 10 s, 14.3 GB
     bank-s3  FAIL  record                                 9 min 8 s, 11.0 GB
+    bank-s4  PASS  27 checks, figures recorded            10 min 8 s
 
 bank-s1 could not build the bench, because the bank's configuration had no
 entry for the top's fakeram7_2048x39, whose model the chip bench needs.
 bank-s3 passed 27 checks. Its one failure is ``record``, since
-``runs/signoff.csv`` held no row for the bank yet. The DRC run sampled 48 of
+``runs/signoff.csv`` held no row for the bank yet. bank-s4 is the same layout
+run with ``--record``, after the bench's last changes, and says SIGNOFF PASS.
+Its mutant check leaves five survivors (in the reduce match, the replay
+select, the FIFO's busy flag, the issue hold at ``drn_start`` and the feature
+write enable during a drain). Each shows only when the bank gets a request or
+a drain start while busy, which the top never does, so no port of the chip
+bench can see it. A side-by-side run of each mutant against the bank, driven
+as the top drives it, gave identical outputs over 150 seeds. The DRC run sampled 48 of
 238 windows and LVS traced metal only, as sign-off does for ASAP7. The bank
 clock's insertion is 17 ps over the 250 ps that the specification's clock
 budget gives the bank, although the flat limit of 590 ps is not at risk.

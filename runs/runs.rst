@@ -98,7 +98,19 @@ their slacks are estimates. Cell counts leave out taps, end caps and fill.
      - 23,526 placed
      - 76.0% of core
      - `Top placement`_
+   * - top-b12
+     - top
+     - GDS, sign-off top-s3 (electrical, slack)
+     - +62.0 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0 router; 2,649 DRC in top-s2 (top-b11)
+     - 43,500 placed
+     - 6,566 um2, 77%
+     - `Top back end`_
 
 .. _Bank placement: bank_placement.rst
 .. _Top placement: top_placement.rst
 .. _Bank back end: bank_backend.rst
+.. _Top back end: top_backend.rst

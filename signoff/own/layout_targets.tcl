@@ -171,8 +171,8 @@ foreach bterm [$block getBTerms] {
     continue
   }
   foreach pin [$bterm getBPins] {
-    foreach box [$pin getBoxes] {
-      set routing_level [[$box getTechLayer] getRoutingLevel]
+    foreach pin_box [$pin getBoxes] {
+      set routing_level [[$pin_box getTechLayer] getRoutingLevel]
       set highest [expr {max($highest, $routing_level)}]
       if {$routing_level > $top_layer} {
         incr above

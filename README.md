@@ -10,37 +10,42 @@ stream. The block is built in ASAP7 for 900 MHz as a top level (`manisa_vds`) wi
 
 ![Placed top level, run top-p10](runs/manisa_vds_placed.png)
 
-The design is **not signed off**. This revision holds the trial netlist of both levels, placed. The
+The design is **not signed off**. The bank partition passes its whole sign-off run (SIGNOFF PASS, run
+bank-s4); the top is routed to GDS but its last whole run failed (see the table). The RTL is frozen. The
 specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the runs are recorded in [runs/](runs/runs.rst).
+[doc/interface.rst](doc/interface.rst), the review of the plan is [doc/design_review.rst](doc/design_review.rst),
+and the runs are recorded in [runs/](runs/runs.rst). Open items stand in [signoff/pending](signoff/pending).
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column (records in `runs/`). Slacks after placement use ideal
-clocks, estimated wires and typical-only SRAM views, so they are estimates; sign-off's own timing has not run.
+Figures come from the runs named in the last column (records in `runs/`). Sign-off runs (bank-s4, top-s2,
+top-s3) read extracted parasitics at SS, TT and FF with 5% OCV; the SRAMs have typical-only views with a 10%
+derate, so figures that rest on them are estimates.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.111 ns, slack >= 0 | bank +78.8 ps, top +97.1 ps after placement | bank-p5, top-p10 |
-| hold, 10 ps uncertainty | slack >= 0 at SS and FF | +16.4 ps (bank), +19.8 ps (top) at SS, ideal clocks; FF not run | bank-p5, top-p10 |
-| shift mode, both clocks at 10 ns | slack >= 0 | bank +5,648 ps, top +778.9 ps | bank-p5, top-p10 |
-| child stream input, west edge | 445 ps | met at placement (+550 ps on the inputs) | top-p5 |
-| feature stream output, north edge | 445 ps | met at placement (+391 ps) | top-p5 |
-| coordinate and map stream, south edge | 500 ps | met at placement (+57 ps) | top-p5 |
-| APB, south edge | 4 ns of 10 ns | constrained; no miss at placement | top-p10 |
-| ECO budgets (child 555 ps, feature stream east at 580 ps) | | not yet timed | |
-| clock insertion, corner to any flop or macro | 590 ps | no clock tree yet | |
-| clock skew, all levels | 100 ps | no clock tree yet | |
-| SLVT share | 25% of cells at each level | bank 2.4%, top 0.3% | bank-p5, top-p10 |
-| top outline | 4:3 (1.327 to 1.340) | 425.682 x 319.140 um, 1.334 | top-p10 |
-| channels between partitions | 12 um | 11.928 and 11.952 um | top-p10 |
-| partition starting utilisation | 53% | 52.9% (160.488 x 134.460 um) | bank-p5 |
-| routing layers | top M1 to M7, bank M1 to M6, M8 and M9 power | set in the flow; not routed yet | |
-| static IR drop, 3% per rail (top 2.0%, bank 1.0%) | | estimates only: bank 0.42%, top 1.42% | bank-p3, top-p5 |
+| core clock 900 MHz, setup at SS 0.63 V 100 C, 30 ps uncertainty | slack >= 0 | bank +38.6 ps, top +62.0 ps | bank-s4, top-s3 |
+| hold, 10 ps uncertainty, SS and FF | slack >= 0 | bank +7.7 ps, top +8.2 ps | bank-s4, top-s3 |
+| shift mode, both clocks at 10 ns | slack >= 0 | met at both levels | bank-s4, top-s3 |
+| child stream in, west edge | 445 ps | met | top-s3 |
+| feature stream out, north edge | 445 ps | met | top-s3 |
+| coordinate and map stream, south edge | 500 ps | met | top-s3 |
+| APB, south edge | 4 ns of 10 ns | met | top-s3 |
+| ECO budgets (child 555 ps, feature stream east at 580 ps) | | see the ECO timing record | top-b12 |
+| clock insertion, corner to any flop or macro, SS | 590 ps | 544.9 ps | top-b12 |
+| clock skew over every flop and macro of all levels | 100 ps | 49.3 ps at SS, 43.9 ps at FF | top-b12 |
+| SLVT share at each level | 25% | bank 0.9%; top in the own checks | bank-s4 |
+| top outline 4:3 | aspect 1.327 to 1.340 | 425.682 x 319.140 um, 1.334 | top-s2 |
+| channels between partitions | 12 um | 11.928 and 11.952 um | top-b12 |
+| partition starting utilisation | 53% | 52.9%, outline 160.488 x 134.460 um | bank-s4 |
+| routing layers | bank M1 to M6, top M1 to M7, M8 and M9 power | no signal above M6 in the bank | bank-s4 |
+| static IR drop, 3% per rail | top 2.0%, bank 1.0% | top 1.84%, bank 0.65% | top-s2, bank-s4 |
+| DRC and LVS | no marker | bank clean; top 2,649 markers of M6.W.2 at the grid's via stacks, and the banks' own wells reported at the top | bank-s4, top-s2 |
 | throughput, children accepted per cycle | 97% | 100.0% | bench, test=workload |
-| cells, bank (estimate 24,000, `LANES` = 16) | 48,000 | 13,726 synthesized | bank-p5 |
-| cells, top's own (estimate 15,000) | 30,000 | 20,051 synthesized | top-p10 |
-| RTL line and branch coverage | 90% | 100% lines, 99.8% branches | bench |
+| cells, bank (estimate 24,000, `LANES` = 16) | 48,000 | 13,720 synthesized, 21,195 placed | bank-s4 |
+| cells, top's own (estimate 15,000) | 30,000 | 20,145 synthesized | top-s2 |
+| RTL line and branch coverage | 90% | 100% of lines, 99.8% of branches | bench |
+| mutants caught | 85% and 70% | top 29 of 30 and 20 of 20, bank 27 of 30 and 18 of 20 | top and bank function runs |
 
 ## Running
 
