@@ -19,7 +19,9 @@ add_pdn_stripe -grid top -layer M8 -width 1.5 -pitch 5.0 -offset 2.5 -extend_to_
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 12.5 -offset 6.25 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+# The M5 to M8 stack lands on M6, a horizontal layer that may be at most 640 nm tall. Eight rows of cuts at
+# 78 nm keep its pad at 600 nm, where the full width of the M8 strap gave 1.46 um.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # BANKS
@@ -34,7 +36,7 @@ add_pdn_connect -grid banks -layers {M7 M8}
 define_pdn_grid -name rams -macro -cells fakeram7_2048x39 -voltage_domains CORE -halo 0.5
 add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid rams -layers {M4 M5}
-add_pdn_connect -grid rams -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid rams -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 pdngen
 
