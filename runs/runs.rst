@@ -109,8 +109,31 @@ their slacks are estimates. Cell counts leave out taps, end caps and fill.
      - 43,500 placed
      - 6,566 um2, 77%
      - `Top back end`_
+   * - top-b13
+     - top
+     - GDS, sign-off top-s4
+     - +56.5 (sign-off)
+     - 0
+     - +6.2 at FF (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 37,105 placed
+     - 6,039 um2, 76.7%
+     - `Top back end`_
+   * - top-e1
+     - top
+     - ECO budgets on top-b13
+     - -65.3
+     - 
+     - +11.3
+     - 
+     - 
+     - 
+     - 
+     - `ECO budgets`_
 
 .. _Bank placement: bank_placement.rst
 .. _Top placement: top_placement.rst
 .. _Bank back end: bank_backend.rst
 .. _Top back end: top_backend.rst
+.. _ECO budgets: eco_budgets.rst

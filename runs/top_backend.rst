@@ -2,9 +2,9 @@
 Top clock tree, routing and GDS
 ===============================
 
-Runs top-b1 to top-b12 take the placed top through the clock tree, global and
+Runs top-b1 to top-b13 take the placed top through the clock tree, global and
 detailed routing, fill and the GDS merge, and the whole sign-off runs top-s1
-to top-s3 read three of them. The banks are timed by views written from the
+to top-s4 read four of them. The banks are timed by views written from the
 routed bank with its own clock latency.
 
 Clock
@@ -22,7 +22,13 @@ layout      insertion at SS    skew at SS (FF)  bank pins at SS
 top-b10     546.0 ps           60.0 (36.2) ps
 top-b11     503.8 ps           39.1 (48.9) ps   236.5 ps
 top-b12     544.9 ps           49.3 (43.9) ps   272.2 ps
+top-b13     502.9 ps           63.7 (36.1) ps
 =========== ================== ================ =====================
+
+The project's flat clock script on the netlists and parasitics of top-s4
+(top-b13, every bank linked with its own netlist and SPEF) reads 490.8 to
+550.3 ps of insertion with the late derate, and 59.4 ps of skew, over 27,868
+clock pins, 27 of them on macros.
 
 Insertion and skew are over every flop and macro clock pin of all levels at
 SS without derates, with the banks' registers counted as their pin's arrival
@@ -61,6 +67,7 @@ Sign-off runs
     top-s1  top-b10  FAIL  structure, crossings, lvs, slack, electrical, record   19 min 30 s, 20.6 GB
     top-s2  top-b11  FAIL  drc, lvs, electrical, record                           27 min 24 s, 18.9 GB
     top-s3  top-b12  PARTIAL  electrical and slack, both pass (--only)          4 min 30 s
+    top-s4  top-b13  FAIL  lvs (wells), record                                  24 min 8 s, 20.6 GB
 
 - structure (58 unread inputs) and crossings (70 unlisted) were faults of the
   configuration, mended with an allow entry for the input bits that the
@@ -74,6 +81,11 @@ Sign-off runs
   reported at the middle of each bank. The bank's GDS inside the top is the
   bank's own file unchanged, and the bank's own run passes ``wells`` on it.
 - record: no row of the top in ``runs/signoff.csv`` yet.
+- top-b13 limits the grid's M5 to M8 via stacks to eight rows of cuts, which
+  leaves M6 pads of 600 nm. top-s4 then passes drc (0 markers in the judged
+  rules), grid, routing and ir (VDD 1.84%, VSS 1.80%), with setup +56.5 ps at
+  SS and hold +6.2 ps at FF, and fails only lvs ``wells`` (the same 976 bank
+  wells) and record.
 
 Other figures of top-s2: static IR drop 1.84% against the top's 2.0%, power
 167.3 mW on the workload (161.0 mW in macros and banks), the top's registers
