@@ -1,4 +1,20 @@
 name,figure,value
+manisa_vds,bench_child_rate_pct,100
+manisa_vds,bench_cycles,28814
+manisa_vds,cell_area_um2,6039.12
+manisa_vds,core_area_um2,133883
+manisa_vds,die_area_um2,135852
+manisa_vds,die_aspect,1.33384
+manisa_vds,excepted_endpoints,276
+manisa_vds,exceptions,10
+manisa_vds,hold_slack_ns,0.006207
+manisa_vds,max_delays_ns,11.111
+manisa_vds,period_ns,1.111
+manisa_vds,power_mw,167.316
+manisa_vds,setup_slack_ns,0.056451
+manisa_vds,synth_cells,20145
+manisa_vds,timed_endpoints,38751
+manisa_vds,wire_length_um,583147
 vds_bank,bench_child_rate_pct,100
 vds_bank,bench_cycles,28814
 vds_bank,cell_area_um2,3310.36

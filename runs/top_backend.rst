@@ -68,6 +68,7 @@ Sign-off runs
     top-s2  top-b11  FAIL  drc, lvs, electrical, record                           27 min 24 s, 18.9 GB
     top-s3  top-b12  PARTIAL  electrical and slack, both pass (--only)          4 min 30 s
     top-s4  top-b13  FAIL  lvs (wells), record                                  24 min 8 s, 20.6 GB
+    top-s5  top-b13  OPEN  lvs (wells) pending; figures recorded                23 min 51 s
 
 - structure (58 unread inputs) and crossings (70 unlisted) were faults of the
   configuration, mended with an allow entry for the input bits that the
@@ -92,3 +93,7 @@ Other figures of top-s2: static IR drop 1.84% against the top's 2.0%, power
 at a mean of 493 ps with a register skew of 43.3 ps, clock slew 34.3 ps,
 router markers 0, 20,145 synthesized cells of the top's own and 74,956 cells
 over all levels.
+
+top-s5 is top-s4's layout run again with ``--record``: 28 checks pass, levels
+included, and the one failing item is the pending LVS wells row, so the
+verdict is SIGNOFF OPEN.

@@ -11,8 +11,9 @@ stream. The block is built in ASAP7 for 900 MHz as a top level (`manisa_vds`) wi
 ![Routed top level, run top-b13: M7 drain rows cross the northern banks](runs/manisa_vds_routed.png)
 
 The design is **not signed off**. The bank partition passes its whole sign-off run (SIGNOFF PASS, run
-bank-s4); the top is routed to GDS and its last whole run (top-s4) passes every check but LVS wells, which the
-sign-off command reports from inside the banks (a tool fault, listed in the pending file), and record. The RTL is frozen. The
+bank-s4); the top is routed to GDS and its last whole run (top-s5) says SIGNOFF OPEN: every check passes but LVS wells,
+which the sign-off command reports from inside the banks. That item is a tool fault, listed in the pending
+file, and the bank's own passing run stands in for it. The RTL is frozen. The
 specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review of the plan is [doc/design_review.rst](doc/design_review.rst),
 and the runs are recorded in [runs/](runs/runs.rst). Open items stand in [signoff/pending](signoff/pending).
