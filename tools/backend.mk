@@ -24,6 +24,7 @@ $(eval $(call layout_stage,8_grt,grt.tcl,$(LAYOUT_DIR)/7_cts.odb,placement))
 $(eval $(call layout_stage,9_drt,drt.tcl,$(LAYOUT_DIR)/8_grt.odb,placement routed route_violations))
 $(eval $(call layout_stage,10_final,final.tcl,$(LAYOUT_DIR)/9_drt.odb,placement routed route_violations))
 BACKEND_STAGES := 7_cts 8_grt 9_drt 10_final
+$(SUMS)/7_cts: flow/scan_chains.tcl flow/scan_order.tcl
 $(addprefix $(SUMS)/,$(BACKEND_STAGES)): $(BACKEND_SHARED) $(wildcard $(STAGE_DIR)/constraints.tcl)
 $(foreach stage,$(BACKEND_STAGES),$(LAYOUT_DIR)/$(stage).odb): LAYPNR_ALLOW += --allow STA-1122 --allow STA-1556 --allow DRT-9890
 

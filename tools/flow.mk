@@ -129,7 +129,7 @@ $(NETLIST) $(SYNC_FLOPS) &: $(SYNTH_DIR)/sums/synth
 LAYOUT_ENV = DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES='$(LIB_FILES)' BLOCK_LIBS='$(BLOCK_LIBS)' \
   LEF_FILES='$(LEF_FILES)' DONT_USE='$(DONT_USE_LAYOUT)' SDC_FILE=$(SDC_FUNC) \
   SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(SIGNAL_LAYERS) SYNC_FLOPS=$(SYNC_FLOPS) SCAN_CHAINS='$(SCAN_CHAINS)' \
-  SCAN_ORDER=$(LAYOUT_DIR)/scan_chains.txt
+  SCAN_ORDER=$(LAYOUT_DIR)/scan_chains_placed.txt SCAN_ORDER_TREE=$(LAYOUT_DIR)/scan_chains.txt
 SETTINGS = $(LIB_FILES) $(BLOCK_LIBS) $(LEF_FILES) $(DONT_USE_LAYOUT) $(SIGNAL_LAYERS) $(SCAN_CHAINS)
 
 # $(call layout_stage,NAME,SCRIPT,INPUT,CHECKS): the stage NAME runs STAGE_DIR/SCRIPT on the database INPUT and
@@ -137,7 +137,7 @@ SETTINGS = $(LIB_FILES) $(BLOCK_LIBS) $(LEF_FILES) $(DONT_USE_LAYOUT) $(SIGNAL_L
 # the block views. The recipe's variables are written $$(...), so that they are expanded when the recipe runs
 # and see settings made further down this file, not when $(eval) defines the rule.
 define layout_stage
-$(SUMS)/$(1): $(STAGE_DIR)/$(2) tools/stage.tcl flow/load.tcl flow/checks.tcl $(3) $(SDC_FUNC) $(SDC_SHARED) $(SYNC_FLOPS) $(wildcard flow/scan_*.tcl) $(BLOCK_LEFS) $(BLOCK_LIBS) FORCE
+$(SUMS)/$(1): $(STAGE_DIR)/$(2) tools/stage.tcl flow/load.tcl flow/checks.tcl $(3) $(SDC_FUNC) $(SDC_SHARED) $(SYNC_FLOPS) $(BLOCK_LEFS) $(BLOCK_LIBS) FORCE
 	$$(call content_stamp,$$(SETTINGS) $(4))
 
 $(LAYOUT_DIR)/$(1).odb: $(SUMS)/$(1)
@@ -158,6 +158,10 @@ $(eval $(call layout_stage,5_gpl,gpl.tcl,$(LAYOUT_DIR)/4_scan.odb))
 $(eval $(call layout_stage,6_dpl,dpl.tcl,$(LAYOUT_DIR)/5_gpl.odb,placement power_grid))
 
 $(LAYOUT_DIR)/6_dpl.def: $(LAYOUT_DIR)/6_dpl.odb
+
+# The scan scripts that each stage sources
+$(SUMS)/4_scan: flow/scan_swap.tcl
+$(SUMS)/5_gpl: flow/scan_chains.tcl flow/scan_stitch.tcl
 
 # TIMING BY MODE
 # The placed design timed with each mode's constraints
