@@ -141,6 +141,9 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -max_skew 40
 
+# SCAN ORDER BY LEAF
+source flow/scan_order.tcl
+
 # CONSTRAINTS BEHIND THE TREE
 set ::clock_tree_built 1
 read_constraints

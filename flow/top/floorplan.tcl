@@ -165,7 +165,9 @@ set array_top [[[cell_named $banks {u_bank2}] getBBox] yMax]
 create_blockage -region "[um $west_box] $core_ly [um $east_box] [um $array_top]" -soft
 create_blockage -region "$array_x [um $south_box] $core_ux [um $north_box]" -soft
 
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+# The bank's own tap master, so the wells of the banks' rows count as tapped by a master that this level
+# places too. The masters differ only in threshold implant.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
