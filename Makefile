@@ -1,10 +1,10 @@
-# Manisa-VDS: make check (the landing checks), make bank-dpl, make top-dpl, make bench, make model
+# Manisa-VDS: make check (the landing checks), make signoff, make bank-dpl, make top-dpl, make bench, make model
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 4
 
-.PHONY: all cases model-test bench bench-bank check
+.PHONY: all cases model-test bench bench-bank check signoff
 all: bank-dpl top-dpl
 
 # LAYOUT STAGES BY LEVEL
@@ -28,6 +28,13 @@ bench:
 
 bench-bank:
 	$(SIGNOFF) run signoff/vds_bank.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench_bank
+
+# SIGN-OFF
+# Both levels rebuilt to GDS, the sign-off command on each (the bank first, since the top's levels check reads
+# the bank's passing run) and the own checks of each. SIGNOFF_ARGS passes --record or --release on.
+SIGNOFF_ARGS ?=
+signoff:
+	SIGNOFF_ARGS='$(SIGNOFF_ARGS)' MAKE='$(MAKE)' bash signoff/all.sh
 
 # LANDING CHECKS
 check:
