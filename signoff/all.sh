@@ -45,7 +45,7 @@ signoff_level() {
   local verdict
   verdict=$(grep -a '^SIGNOFF ' "build/signoff/$name.log" | tail -1)
   echo "   $design: ${verdict:-no verdict}"
-  if [ "$verdict" != "SIGNOFF PASS" ]; then
+  if [ "${verdict#SIGNOFF PASS }" = "$verdict" ]; then
     case " $failed " in *" $name "*) ;; *) failed="$failed $name" ;; esac
     return 1
   fi
