@@ -195,3 +195,57 @@ scenes of the case generator.
        Parent key and hash). In the reference model none of the 40 tiles
        fills a bank, and 6 drop a child at PROBE_LIMIT 4.
      - workload and overflow runs (pass)
+
+Review of the first full pass
+=============================
+
+The landed scripts, run records and pictures of the first full pass were
+read against the requirements. Nothing was run for this review. Each finding
+was then fixed at its cause and covered by run ms1 (the closure run record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 8 25 15
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - LVS wells row blamed the check
+     - top-s5 reported 976 untapped n-wells in the banks' rows. The check
+       counts only taps of masters that the level itself places, and the
+       top placed the R tap while the bank places the L tap.
+     - medium
+     - The top places the bank's tap master. The pending row is removed.
+     - ms1, top-s6 lvs wells (pass)
+   * - Hold padding on the scan chains
+     - Chains stitched before the tree put 5,923 of 8,919 top links on
+       different leaves. 1,441 failed hold at FF before repair, and the top
+       ended with 10,560 hold buffers (6,855 on scan paths), the bank with
+       5,357.
+     - medium
+     - Each domain is ordered again by clock leaf after the tree. 434 and
+       242 links remain across leaves, and 1,239 and 2,288 hold buffers.
+     - ms1 scan shift through all 64 chains (pass), top-s6 and bank-s7
+       hold (pass)
+   * - Bank tree over its share
+     - The bank's insertion was 267 ps against the plan's 250 ps share,
+       while the flat insertion met 590 ps.
+     - low
+     - Split derived again from the measured trunk and bank tree
+       (specification, Clock tree): 230, 280, 26 and 54 ps.
+     - ms1 own clock script, bank 282.6 ps derated, flat 564.1 ps
+   * - Figures from different layouts
+     - The README's flat timing came from top-b12 and the scan and clock
+       figures from top-b13.
+     - low
+     - Every README figure comes from ms1 and names it.
+     - ms1
+   * - No make signoff
+     - Nothing rebuilt every level and ran sign-off and the own scripts in
+       one command from a clean checkout.
+     - medium
+     - ``make signoff`` added. It fails unless every level says SIGNOFF
+       PASS and every own script passes.
+     - ms1 (51 minutes)

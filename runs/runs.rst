@@ -131,9 +131,65 @@ their slacks are estimates. Cell counts leave out taps, end caps and fill.
      - 
      - 
      - `ECO budgets`_
+   * - bank-b8
+     - bank
+     - GDS, chains by leaf (first attempt)
+     - +58.1 (layout)
+     - 0
+     - +10.6 (layout)
+     - 0
+     - 0 router
+     - 17,996 placed
+     - 3,063 um2
+     - `Closure`_
+   * - bank-s6
+     - bank
+     - sign-off of bank-b8, failed rtl and gatesim
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Closure`_
+   * - bank-b9
+     - bank
+     - GDS, chains by leaf, sign-off bank-s7
+     - +38.8 (sign-off)
+     - 0
+     - +10.6 at FF (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 18,028 placed
+     - 3,061 um2, 55.1%
+     - `Closure`_
+   * - top-b14
+     - top
+     - GDS, chains by leaf, sign-off top-s6
+     - +116.6 (sign-off)
+     - 0
+     - +5.5 at FF (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 27,466 placed
+     - 5,335 um2, 76.2%
+     - `Closure`_
+   * - ms1
+     - both
+     - make signoff: bank-s7 and top-s6 SIGNOFF PASS, own scripts pass
+     - +38.8 bank, +116.6 top
+     - 0
+     - +10.6 bank, +5.5 top
+     - 0
+     - 0
+     - 18,028 and 27,466
+     - 
+     - `Closure`_
 
 .. _Bank placement: bank_placement.rst
 .. _Top placement: top_placement.rst
 .. _Bank back end: bank_backend.rst
 .. _Top back end: top_backend.rst
 .. _ECO budgets: eco_budgets.rst
+.. _Closure: closure.rst

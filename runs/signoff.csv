@@ -1,31 +1,31 @@
 name,figure,value
 manisa_vds,bench_child_rate_pct,100
 manisa_vds,bench_cycles,28814
-manisa_vds,cell_area_um2,6039.12
+manisa_vds,cell_area_um2,5335.01
 manisa_vds,core_area_um2,133883
 manisa_vds,die_area_um2,135852
 manisa_vds,die_aspect,1.33384
 manisa_vds,excepted_endpoints,276
 manisa_vds,exceptions,10
-manisa_vds,hold_slack_ns,0.006207
+manisa_vds,hold_slack_ns,0.005527
 manisa_vds,max_delays_ns,11.111
 manisa_vds,period_ns,1.111
-manisa_vds,power_mw,167.316
-manisa_vds,setup_slack_ns,0.056451
-manisa_vds,synth_cells,20145
+manisa_vds,power_mw,167.266
+manisa_vds,setup_slack_ns,0.116563
+manisa_vds,synth_cells,20118
 manisa_vds,timed_endpoints,38751
-manisa_vds,wire_length_um,583147
+manisa_vds,wire_length_um,592336
 vds_bank,bench_child_rate_pct,100
 vds_bank,bench_cycles,28814
-vds_bank,cell_area_um2,3310.36
+vds_bank,cell_area_um2,3060.74
 vds_bank,core_area_um2,20946.8
 vds_bank,die_area_um2,21579.2
 vds_bank,excepted_endpoints,0
 vds_bank,exceptions,2
-vds_bank,hold_slack_ns,0.007684
+vds_bank,hold_slack_ns,0.010572
 vds_bank,period_ns,1.111
-vds_bank,power_mw,35.3419
-vds_bank,setup_slack_ns,0.038609
+vds_bank,power_mw,35.3421
+vds_bank,setup_slack_ns,0.038779
 vds_bank,synth_cells,13720
 vds_bank,timed_endpoints,21142
-vds_bank,wire_length_um,204631
+vds_bank,wire_length_um,213131
