@@ -43,3 +43,4 @@ check:
 include formal/model.mk
 include tools/equiv.mk
 include tools/own.mk
+include tools/handoff.mk
