@@ -44,3 +44,4 @@ include formal/model.mk
 include tools/equiv.mk
 include tools/own.mk
 include tools/handoff.mk
+include tools/eco.mk

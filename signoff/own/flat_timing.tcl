@@ -9,7 +9,7 @@ set_propagated_clock [all_clocks]
 # In shift, scan_en holds the clock gates' SE at 1, and the timer then passes no rising edge through them,
 # since their clock arcs are conditional. Every gated register would go untimed. The gates' SE pins are set
 # to 0 instead, which leaves their clock arcs as in func, while the scan flops keep SE at 1.
-if {$mode eq "shift"} {
+if {[string match *shift $mode]} {
   suppress_msg 1521
   set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
 }
