@@ -150,3 +150,20 @@ eco-own:
 	@failed=""; for check in $(ECO_OWN_CHECKS); do $(OWN_MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own checks of the ECO: failed$$failed"; exit 1; fi; \
 	echo "own checks of the ECO: all passed"
+
+# PICTURES
+# The routed ECO layout whole, and its northeast corner with the feature pins on the east edge
+ECO_PICTURE_CPUS ?= $(ECO_CPUS)
+$(ECO_DIR)/final.png: $(ECO_DIR)/final.def flow/routed_picture.tcl
+	cd $(ECO_DIR) && LEF_FILES='$(abspath $(ECO_LEFS))' INPUT_DEF=final.def OUTPUT_PNG=final.png \
+	QT_QPA_PLATFORM=offscreen taskset -c $(ECO_PICTURE_CPUS) openroad -no_splash -exit $(CURDIR)/flow/routed_picture.tcl \
+	  > logs/final_picture.log 2>&1 || { tail -20 logs/final_picture.log; exit 1; }
+
+$(ECO_DIR)/corner.png: $(ECO_DIR)/final.def flow/routed_picture.tcl
+	cd $(ECO_DIR) && LEF_FILES='$(abspath $(ECO_LEFS))' INPUT_DEF=final.def OUTPUT_PNG=corner.png \
+	PICTURE_AREA='345 255 425.682 319.14' PICTURE_RESOLUTION=0.02 \
+	QT_QPA_PLATFORM=offscreen taskset -c $(ECO_PICTURE_CPUS) openroad -no_splash -exit $(CURDIR)/flow/routed_picture.tcl \
+	  > logs/corner_picture.log 2>&1 || { tail -20 logs/corner_picture.log; exit 1; }
+
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/final.png $(ECO_DIR)/corner.png
