@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Rebuilds every level to GDS, runs the sign-off command on each and the own checks of each, and fails when
+# Rebuilds every level of both revisions to GDS, runs the sign-off command on each and the own checks of
+# each, proves the ECO netlist equal to the RTL, builds the hand-off views of both revisions, and fails when
 # any of them fails. Each step's wall time and its largest process's memory go to build/signoff_steps.txt,
 # and the machine's peak memory in use over the whole run to its last line.
 set -u
@@ -58,9 +59,38 @@ if step bank-layout $MAKE --no-print-directory bank-gds bank-views; then
 fi
 
 # TOP
+top_built=0
 if step top-layout $MAKE --no-print-directory top-gds top-final-picture; then
+  top_built=1
   signoff_level top-signoff signoff/manisa_vds.toml
   step top-own $MAKE --no-print-directory own-top
+fi
+
+# ECO REVISION
+# The ECO edits the routed base top, so it runs only on a top that was laid out here. Its edit writes the
+# [frozen] exceptions of the ECO's configuration again from its change list; a rebuild must give the committed
+# list, or sign-off would judge a configuration that the repository does not hold.
+eco_built=0
+if [ $top_built = 1 ]; then
+  if step eco-layout $MAKE --no-print-directory eco; then
+    eco_built=1
+    step eco-except git diff --exit-code -- signoff/manisa_vds_eco.toml
+    signoff_level eco-signoff signoff/manisa_vds_eco.toml
+    step eco-own $MAKE --no-print-directory eco-own
+    step eco-equiv $MAKE --no-print-directory eco-equiv EQUIV_WALL=${ECO_EQUIV_WALL:-2400}
+  fi
+else
+  echo "== eco: skipped, the base top was not laid out" | tee -a "$STEPS"
+  failed="$failed eco"
+fi
+
+# HAND-OFF VIEWS
+# Both revisions' views, each checked by the hand-off's own checks
+if [ $eco_built = 1 ]; then
+  step handoff $MAKE --no-print-directory handoff
+else
+  echo "== handoff: skipped, the ECO revision was not laid out" | tee -a "$STEPS"
+  failed="$failed handoff"
 fi
 
 kill $sampler 2>/dev/null
