@@ -249,3 +249,102 @@ was then fixed at its cause and covered by run ms1 (the closure run record).
      - ``make signoff`` added. It fails unless every level says SIGNOFF
        PASS and every own script passes.
      - ms1 (51 minutes)
+
+Review of the ECO plan
+======================
+
+The ECO plan (specification, ECO plan) and the changed parts of the plan it
+rests on (Pin sides, ECO room, Clock tree) were reviewed against the
+requirements and those sections alone. Every figure that the plan gives was
+recomputed. The reviewer kept eight findings. Each was fixed at its cause
+before the ECO layout of run eco-b3, and each row names the run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 8 25 15
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - The ECO stops at GDS
+     - The plan's steps ended at the stream-out. No LEF with the feature
+       pins on the east edge, no Liberty, netlist, SPEF or SDC at the ECO
+       budgets were planned, so an integrator would get the base LEF with
+       north pins beside an ECO GDS with east pins. The options were timed
+       in functional mode only; scan shift, DRC, LVS, IR drop, the SLVT
+       share, port budgets and skew were never named for the ECO.
+     - high
+     - The ECO has its own sign-off configuration with every check in both
+       modes at every corner under the same locked limits. ``make handoff``
+       builds and checks the views of both revisions, and ``make signoff``
+       runs layout, sign-off, own checks and equivalence of the ECO and the
+       hand-off of both revisions.
+     - eco-s2 (whole ECO sign-off, pass); the release run (runs, Release 1.0)
+   * - Skew split without derate
+     - The split gave skew its whole 100 ps at SS with no share for the 5%
+       derate. A bank sink at 500 ps and a top sink 100 ps earlier that
+       share 44 ps of path give 1.05 x 456 - 0.95 x 356 = 140.6 ps.
+     - medium
+     - The Clock tree section budgets skew as nominal skew plus 5% of both
+       non-common latencies, which caps the top-to-bank nominal skew at
+       about 55 ps, and sign-off times every path with the derate.
+     - eco-s2 timing (pass); ECO own clock script, flat skew 54.6 ps
+   * - Buffer removal judged on the layout tool
+     - The +5.1 ps hold margin at FF that the option rested on came from
+       the layout tool, which read the same path 27.2 ps worse than
+       sign-off's timer, and did not say whether it held the derate and the
+       10 ps hold uncertainty.
+     - medium
+     - The option is judged on sign-off timing at FF with the ECO's own
+       extraction, the derate and the 10 ps hold uncertainty. The repair
+       aims at 10 ps of hold margin at the fast corner.
+     - eco-s2 timing: hold at FF +4.9 ps on ``u_feat_out.out_valid``, met
+       but under the 10 ps that the repair aimed at (see below)
+   * - Frozen exceptions by hand
+     - The exceptions named only the removed buffers of one base database.
+       The 259 moved ports, any new or moved cell and any rename after a
+       rebuild of the base would fail the frozen check, or pass on a stale
+       list.
+     - medium
+     - The edit writes a change list, and a generator writes the
+       exceptions from it (removed and moved cells, new flops). The buffers
+       to remove are found by tracing from the ``m_feat_tready`` port.
+       ``make signoff`` fails when a rebuild gives a list other than the
+       committed one.
+     - eco-s2 frozen (pass, 273 exceptions); ECO own cell check (the DEFs
+       differ by exactly the list); the first eco-b3 attempt failed the
+       frozen check on 28 names that matched no change
+   * - Port buffers left at the north edge
+     - With every unchanged cell locked, each port buffer stayed at its old
+       north pin, 35 to 65 um from its new east pin: about 13 mm of new
+       wire, partly on the ``m_feat_tready`` setup path.
+     - low
+     - The edit moves the 259 port buffers beside their new pins as
+       counted moves, inside the output stage's placement group.
+     - eco-b3 edit: 259 buffers moved, legalizer displacement at most
+       2.0 um; eco-s2 timing (pass)
+   * - Pin pitch off the routing grid
+     - One pin every 0.116 um on alternating layers gives 4.83 M4 and 3.63
+       M6 tracks per pin, so the pins could not stand on tracks.
+     - low
+     - 0.192 um per layer (4 M4 or 3 M6 tracks), the M6 pin on the track
+       nearest halfway, read from the database's track grids. The pin check
+       compares order and tracks.
+     - ECO own pin check: 259 pins, 0 off track, 0 out of order
+   * - Outline not exactly 4:3
+     - 425.682 / 319.140 = 1.33384; 425.520 um would be exactly 4:3 on the
+       site grid.
+     - low
+     - Not changed. The outline is frozen by the ECO, and the
+       specification's aspect limit (1.327 to 1.340) holds it.
+     - eco-s2 goals: die aspect 1.33384 (pass)
+   * - Bank tree stage count
+     - The plan named seven stages but listed six, so the 280 ps share was
+       argued from an incomplete path.
+     - low
+     - The Clock tree section names the seven stages of the built bank
+       tree.
+     - ms1 own clock script: bank 282.6 ps derated, flat 564.1 ps
