@@ -56,45 +56,65 @@ BUFx2 RVT to SLVT for slew, and 97 port buffers went to BUFx4.
 Sign-off
 --------
 
-``signoff run signoff/manisa_vds_eco.toml --only timing,frozen,electrical,
-clocks,routing,placement,sdc,constrained,exceptions,antenna`` into
-``build/signoff/manisa_vds_eco_try``. The drc check was not run.
+First, on the eco-b3 layout, ``signoff run signoff/manisa_vds_eco.toml
+--only timing,frozen,electrical,clocks,routing,placement,sdc,constrained,
+exceptions,antenna`` into ``build/signoff/manisa_vds_eco_try`` (no drc).
+frozen failed there at first: ``28 frozen.except names that match no
+change``. The generator had listed resized cells that kept their place. It
+now lists only removed and moved cells and any new flop, and frozen then
+passed alone (``--only frozen`` into
+``build/signoff/manisa_vds_eco_try_frozen``, 6 of 6 items, 273 exceptions).
+
+Then two whole runs with ``--record`` on the same layout:
+
+eco-s1
+  SIGNOFF FAIL on ``levels`` alone: the bank's sign-off folder in that build
+  held an older failed bank run, so the level check failed and power counted
+  the banks by their Liberty only (25.9 mW). Its records were not kept.
+
+eco-s2
+  After the bank was signed off again in the same build (bank-s8, SIGNOFF
+  PASS on the unchanged bank): **SIGNOFF PASS manisa_vds_eco**, 30 checks
+  passed, antenna, rebuilt, faults and record not applicable. Its figures
+  are the ECO's rows of ``runs/signoff.csv``.
 
 ============ ============ ============ ===========================================
 mode, corner setup (ps)   hold (ps)    worst hold end
 ============ ============ ============ ===========================================
-func SS      +135.1       +26.5        ``u_apb.prdata_reg[29]/SI``
-func TT      +230.1       +12.1        ``u_apb.prdata_reg[29]/SI``
-func FF      +286.9       +4.9         ``u_feat_out.out_valid/D``
+func SS      +133.4       +26.5        ``u_apb.prdata_reg[29]/SI``
+func TT      +227.9
+func FF      +276.8       +4.9         ``u_feat_out.out_valid/D``
 shift SS     +508.1       +26.5        ``u_apb.prdata_reg[29]/SI``
-shift TT     +670.2       +12.1        ``u_apb.prdata_reg[29]/SI``
 shift FF     +761.7       +4.9         ``u_feat_out.out_valid/D``
 ============ ============ ============ ===========================================
 
-- slack, electrical, placement, routing, constrained, clocks, exceptions, sdc,
-  parasitics and corners passed. antenna is N/A (the kit has no antenna
-  rules).
-- frozen failed at first: ``28 frozen.except names that match no change``.
-  The generator had listed resized cells that kept their place. It now lists
-  only removed and moved cells and any new flop, and frozen then passed alone
-  (``--only frozen`` into ``build/signoff/manisa_vds_eco_try_frozen``, 6 of 6
-  items, 273 exceptions).
+Other figures of eco-s2: power 167.28 mW (TT workload; SRAMs and banks by
+their views, an estimate), IR drop 1.84%, 27,464 placed cells, wire length
+604,173 um (base 592,336 um), DRC 0 on the sampled windows, router
+violations 0, die aspect 1.3338, frozen 6 of 6 items with 273 exceptions.
+
 - From ``m_feat_tready``, the worst setup at SS is +183.9 ps (clock gate
-  enable of ``u_feat_out.u_out_reg``) and +186.3 ps on ``read_ptr[1]``. The
-  feature outputs have +212.4 ps of setup at SS and +82.0 ps of hold at FF.
+  enable of ``u_feat_out.u_out_reg``) and +186.3 ps on ``read_ptr[1]``
+  (eco-b3, ``--only`` run). The feature outputs have +212.4 ps of setup at
+  SS and +82.0 ps of hold at FF.
 - Hold of ``u_feat_out.out_valid`` from ``m_feat_tready`` is +4.9 ps at FF.
-  That is met, but under the 10 ps that the repair aims at. The edit's own
-  view read +114.4 ps for that end, since it times the moved input buffer's
-  75 um net on an estimate. This stays open.
+  That is met, with the derate and the 10 ps hold uncertainty in it, but
+  under the 10 ps that the repair aims at. The edit's own view read
+  +114.4 ps for that end, since it times the moved input buffer's 75 um net
+  on an estimate. No repair on the ECO's own extraction was added
+  (specification, ECO plan).
 
 Equivalence
 -----------
 
-``make eco-equiv`` did not decide: eqcheck ended INCONCLUSIVE (exit 2) after
-its 514 s share of the budget, with no relation found for
-``u_broadcast.req_valid[0]`` (it suggests a complemented register). This
-counts as a failure. The proof ran beside the own checks on the same three
-cores. It has not been run alone with a longer budget.
+``make eco-equiv`` did not decide at first: eqcheck ended INCONCLUSIVE (exit
+2) after its 514 s share of the default 600 s budget, with no relation found
+for ``u_broadcast.req_valid[0]`` (it suggests a complemented register). That
+counted as a failure. Run alone on four cores with ``EQUIV_WALL=2400``, the
+same proof ended EQUIVALENT (exit 0) after 25 s: the checker accepted the
+certificate with registers free, ``scan_en`` held at 0 and the seven boxes
+(banks and SRAMs) compared at their pins. ``make signoff`` runs it with the
+2400 s budget.
 
 Own checks
 ----------
@@ -125,6 +145,4 @@ Not done
 --------
 
 - Hold repair on the ECO's own extraction, so that ``out_valid`` keeps
-  10 ps at FF.
-- The equivalence proof, alone and with a longer budget.
-- The drc check of sign-off, and a whole sign-off run of the ECO.
+  10 ps at FF (reason in the specification, ECO plan).

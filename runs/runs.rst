@@ -187,9 +187,44 @@ their slacks are estimates. Cell counts leave out taps, end caps and fill.
      - 
      - `Closure`_
 
+   * - top-e2
+     - top
+     - ms1's routed base timed flat at SS with the ECO budgets (``make own-eco-budgets``)
+     - -38.5 (``read_ptr[1]`` from ``m_feat_tready``)
+     - not reported
+     - +26.5 at SS
+     - 
+     - 
+     - 27,466 placed
+     - 
+     - `ECO runs`_
+   * - eco-b3
+     - top, ECO
+     - ECO edit, route, fill, GDS on the routed base; sign-off eco-s2
+     - +133.4 (sign-off)
+     - 0
+     - +4.9 at FF (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 27,464 placed; 301 changed
+     - 5,336 um2, 76.2%
+     - `ECO runs`_
+   * - bank-s8
+     - bank
+     - sign-off of the unchanged bank-b9 layout, SIGNOFF PASS
+     - +38.8
+     - 0
+     - +10.6 at FF
+     - 0
+     - 0
+     - 18,028 placed
+     - 
+     - `ECO runs`_
+
 .. _Bank placement: bank_placement.rst
 .. _Top placement: top_placement.rst
 .. _Bank back end: bank_backend.rst
 .. _Top back end: top_backend.rst
 .. _ECO budgets: eco_budgets.rst
 .. _Closure: closure.rst
+.. _ECO runs: eco.rst

@@ -15,6 +15,22 @@ manisa_vds,setup_slack_ns,0.116563
 manisa_vds,synth_cells,20118
 manisa_vds,timed_endpoints,38751
 manisa_vds,wire_length_um,592336
+manisa_vds_eco,bench_child_rate_pct,100
+manisa_vds_eco,bench_cycles,28814
+manisa_vds_eco,cell_area_um2,5335.58
+manisa_vds_eco,core_area_um2,133883
+manisa_vds_eco,die_area_um2,135852
+manisa_vds_eco,die_aspect,1.33384
+manisa_vds_eco,excepted_endpoints,276
+manisa_vds_eco,exceptions,10
+manisa_vds_eco,hold_slack_ns,0.004862
+manisa_vds_eco,max_delays_ns,11.111
+manisa_vds_eco,period_ns,1.111
+manisa_vds_eco,power_mw,167.279
+manisa_vds_eco,setup_slack_ns,0.133434
+manisa_vds_eco,synth_cells,20118
+manisa_vds_eco,timed_endpoints,38751
+manisa_vds_eco,wire_length_um,604173
 vds_bank,bench_child_rate_pct,100
 vds_bank,bench_cycles,28814
 vds_bank,cell_area_um2,3060.74
