@@ -116,7 +116,7 @@ eco-equiv: $(ECO_DIR)/final.odb
 # Each compares the ECO's routed layout with the base's, or reuses a check of the base on the ECO's netlist
 # and on sign-off's extraction of it (signoff run signoff/manisa_vds_eco.toml, into ECO_SIGNOFF_DIR).
 ECO_COMPARE = $(ECO_PIN) python3 signoff/own/eco_layout.py
-ECO_OWN_CHECKS := eco-own-cells eco-own-flops eco-own-pins eco-own-scan eco-own-clock eco-own-flat
+ECO_OWN_CHECKS := eco-own-cells eco-own-flops eco-own-pins eco-own-scan eco-own-clock eco-own-flat eco-own-layout
 
 .PHONY: eco-own $(ECO_OWN_CHECKS)
 eco-own-cells:
@@ -139,6 +139,11 @@ eco-own-scan:
 eco-own-clock:
 	$(call own_run,clock_eco,BANK_OUT=$(OWN_OUT_bank) TOP_OUT=$(ECO_SIGNOFF_DIR) LEVEL=top CORNER=SS \
 	  LIB_FILES='$(call own_libs,SS)' $(ECO_PIN) sta -no_splash -threads $(ECO_THREADS) -exit signoff/own/clock_tree.tcl)
+
+# SLVT share, outline, channels and top signal layer of the ECO layout, by the base's layout script
+eco-own-layout:
+	$(call own_run,layout_eco,BANK_OUT=$(OWN_OUT_bank) TOP_OUT=$(ECO_SIGNOFF_DIR) LEVEL=top LEF_FILES='$(OWN_TOP_LEFS)' \
+	  $(ECO_PIN) laypnr -no_splash -threads $(ECO_THREADS) -exit signoff/own/layout_targets.tcl)
 
 eco-own-flat:
 	@failed=0; for run in func_SS shift_SS func_FF shift_FF; do \
