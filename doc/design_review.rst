@@ -282,7 +282,7 @@ it.
        builds and checks the views of both revisions, and ``make signoff``
        runs layout, sign-off, own checks and equivalence of the ECO and the
        hand-off of both revisions.
-     - eco-s2 (whole ECO sign-off, pass); the release run (runs, Release 1.0)
+     - eco-s2 (whole ECO sign-off, pass); rel1 (release 1.0: eco-s3 and hand-off pass)
    * - Skew split without derate
      - The split gave skew its whole 100 ps at SS with no share for the 5%
        derate. A bank sink at 500 ps and a top sink 100 ps earlier that
@@ -291,7 +291,7 @@ it.
      - The Clock tree section budgets skew as nominal skew plus 5% of both
        non-common latencies, which caps the top-to-bank nominal skew at
        about 55 ps, and sign-off times every path with the derate.
-     - eco-s2 timing (pass); ECO own clock script, flat skew 54.6 ps
+     - eco-s2 timing (pass); rel1 ECO own clock script, flat skew 55.6 ps
    * - Buffer removal judged on the layout tool
      - The +5.1 ps hold margin at FF that the option rested on came from
        the layout tool, which read the same path 27.2 ps worse than

@@ -221,6 +221,18 @@ their slacks are estimates. Cell counts leave out taps, end caps and fill.
      - 
      - `ECO runs`_
 
+   * - rel1
+     - both, both revisions
+     - release 1.0 from a clean checkout of ab84c7a: bank-s9, top-s7 and eco-s3 SIGNOFF PASS with --release, own scripts, ECO equivalence and hand-off pass (104 min, 22.4 GB)
+     - +38.8 bank, +116.6 base, +133.4 ECO
+     - 0
+     - +10.6 bank, +5.5 base, +4.9 ECO (FF)
+     - 0
+     - 0
+     - 18,028, 27,466 and 27,464
+     - 
+     - `Release 1.0`_
+
 .. _Bank placement: bank_placement.rst
 .. _Top placement: top_placement.rst
 .. _Bank back end: bank_backend.rst
@@ -228,3 +240,4 @@ their slacks are estimates. Cell counts leave out taps, end caps and fill.
 .. _ECO budgets: eco_budgets.rst
 .. _Closure: closure.rst
 .. _ECO runs: eco.rst
+.. _Release 1.0: release.rst
