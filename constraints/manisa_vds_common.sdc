@@ -27,8 +27,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # input delay of 0 on its own domain's clock as the start of that bound, because a port without one starts
 # no path and leaves the synchroniser's first stage unconstrained.
 source /opt/signoff/sdc.tcl
-set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival pclk] 0 [get_ports presetn]
+source [file join [file dirname [info script]] port_reference.tcl]
+set_input_delay {*}[port_reference clk max] -max 0 [get_ports rst_n]
+set_input_delay {*}[port_reference clk min] -min 0 [get_ports rst_n]
+set_input_delay {*}[port_reference pclk max] -max 0 [get_ports presetn]
+set_input_delay {*}[port_reference pclk min] -min 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1111
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports presetn] 10000

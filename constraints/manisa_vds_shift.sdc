@@ -14,8 +14,11 @@ source [file join [file dirname [info script]] manisa_vds_common.sdc]
 # Every port has 4 ns of the 10 ns shift period outside the block. Chain 63 holds the pclk registers and every
 # other chain, those of the banks included, holds clk registers.
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
-set apb_clock [at_mean_arrival pclk]
+source [file join [file dirname [info script]] port_reference.tcl]
+set core_late [port_reference clk max]
+set core_early [port_reference clk min]
+set apb_late [port_reference pclk max]
+set apb_early [port_reference pclk min]
 set core_scan_inputs {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < 63} {incr chain} {
@@ -27,11 +30,11 @@ set core_outputs [get_ports [concat {s_child_tready m_feat_tdata[*] m_feat_tvali
 set apb_inputs [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[63]}]
 set apb_outputs [get_ports {prdata[*] pready pslverr scan_out[63]}]
 
-set_input_delay {*}$core_clock -max 4000 $core_inputs
-set_input_delay {*}$core_clock -min 0 $core_inputs
-set_output_delay {*}$core_clock -max 4000 $core_outputs
-set_output_delay {*}$core_clock -min 0 $core_outputs
-set_input_delay {*}$apb_clock -max 4000 $apb_inputs
-set_input_delay {*}$apb_clock -min 0 $apb_inputs
-set_output_delay {*}$apb_clock -max 4000 $apb_outputs
-set_output_delay {*}$apb_clock -min 0 $apb_outputs
+set_input_delay {*}$core_late -max 4000 $core_inputs
+set_input_delay {*}$core_early -min 0 $core_inputs
+set_output_delay {*}$core_late -max 4000 $core_outputs
+set_output_delay {*}$core_early -min 0 $core_outputs
+set_input_delay {*}$apb_late -max 4000 $apb_inputs
+set_input_delay {*}$apb_early -min 0 $apb_inputs
+set_output_delay {*}$apb_late -max 4000 $apb_outputs
+set_output_delay {*}$apb_early -min 0 $apb_outputs

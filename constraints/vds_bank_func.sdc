@@ -20,10 +20,12 @@ set_load 10 [all_outputs]
 # port buffer (an input needs 40). Of 1081 ps (1111 less uncertainty) 751 ps are spare and are split evenly,
 # so 190 + 375 = 565 ps stand outside the bank on every port, the scan ports included.
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
+source [file join [file dirname [info script]] port_reference.tcl]
+set core_late [port_reference clk max]
+set core_early [port_reference clk min]
 set channel_inputs [get_ports {rst_n req_valid req_key[*] req_row[*] req_feat[*] req_tag[*] cfg_* drn_start drn_credit scan_in[*]}]
 set channel_outputs [get_ports {req_credit rsp_* drn_valid drn_data[*] drn_last scan_out[*]}]
-set_input_delay {*}$core_clock -max 565 $channel_inputs
-set_input_delay {*}$core_clock -min 0 $channel_inputs
-set_output_delay {*}$core_clock -max 565 $channel_outputs
-set_output_delay {*}$core_clock -min 0 $channel_outputs
+set_input_delay {*}$core_late -max 565 $channel_inputs
+set_input_delay {*}$core_early -min 0 $channel_inputs
+set_output_delay {*}$core_late -max 565 $channel_outputs
+set_output_delay {*}$core_early -min 0 $channel_outputs

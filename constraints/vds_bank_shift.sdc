@@ -16,9 +16,11 @@ set_load 10 [all_outputs]
 # PORTS
 # Every port, scan or functional, has 4 ns of the 10 ns shift period outside the bank
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
+source [file join [file dirname [info script]] port_reference.tcl]
+set core_late [port_reference clk max]
+set core_early [port_reference clk min]
 set data_inputs [all_inputs -no_clocks]
-set_input_delay {*}$core_clock -max 4000 $data_inputs
-set_input_delay {*}$core_clock -min 0 $data_inputs
-set_output_delay {*}$core_clock -max 4000 [all_outputs]
-set_output_delay {*}$core_clock -min 0 [all_outputs]
+set_input_delay {*}$core_late -max 4000 $data_inputs
+set_input_delay {*}$core_early -min 0 $data_inputs
+set_output_delay {*}$core_late -max 4000 [all_outputs]
+set_output_delay {*}$core_early -min 0 [all_outputs]

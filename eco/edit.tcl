@@ -127,9 +127,10 @@ puts [format "feature pins: %d on the east edge, y %.3f to %.3f um, M6 %d nm bel
 
 # HOLD BUFFERS OF THE READY INPUT
 # m_feat_tready reaches the output stage's pointer logic through a chain of hold buffers ahead of its first
-# gate, which delays the long paths to the pointer as much as the short ones that asked for them. The chain is
-# found from the port and taken out but for the port buffer, and hold repair then pads only the ends that need
-# it.
+# gate where the base's hold repair put one, which delays the long paths to the pointer as much as the short
+# ones that asked for them. Such a chain is found from the port and taken out but for the port buffer, and hold
+# repair then pads only the ends that need it. A base timed against the fast corner's own reference register
+# has no chain there.
 set port_net [[$block findBTerm m_feat_tready] getNet]
 set port_buffers [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
 if {[llength $port_buffers] != 1 || ![string match BUF* [[[$block findInst $port_buffers] getMaster] getName]]} {
@@ -147,10 +148,9 @@ while {[llength $nets]} {
     lappend nets [[$inst findITerm Y] getNet]
   }
 }
-if {![llength $ready_chain]} {
-  error "m_feat_tready has no buffer behind its port buffer $port_buffers"
+if {[llength $ready_chain]} {
+  remove_buffers $ready_chain
 }
-remove_buffers $ready_chain
 puts "m_feat_tready: [llength $ready_chain] buffers behind the port buffer taken out ([join $ready_chain])"
 
 # PORT BUFFERS BESIDE THE NEW PINS
@@ -203,6 +203,27 @@ set closed_cells [lmap cell [get_cells *] {expr {[dict exists $open [get_full_na
 set_dont_touch $closed_nets
 set_dont_touch $closed_cells
 puts "repair scope: [llength $closed_nets] nets and [llength $closed_cells] cells closed"
+
+# PARASITICS OF MOVED NETS
+# Once the pins and their buffers have moved, the timer keeps a stale wire on each of their nets (35 fF on
+# m_feat_tready, where the moved pin and buffer stand 2.4 um apart), which hid the feature ready input's hold
+# need from the repair. Those nets, and the hold buffers' nets that are gone, are therefore estimated afresh
+# from the new placement, and every other net keeps the base's extraction.
+set moved_nets {}
+foreach net [get_nets -of_objects [get_pins -of_objects [get_cells $port_cells]]] {
+  set name [get_full_name $net]
+  if {$name ni $clock_nets} { lappend moved_nets $name }
+}
+foreach name [dict keys $base_nets] {
+  if {[$block findNet $name] eq "NULL"} { lappend moved_nets $name }
+}
+set list [open $folder/moved_nets.txt w]
+puts $list [join [lsort -unique $moved_nets] \n]
+close $list
+puts [exec python3 eco/spef_without.py $::env(BASE_SPEF) $folder/moved_nets.txt $folder/base_unmoved.spef]
+estimate_parasitics -placement
+read_spef -corner slow $folder/base_unmoved.spef
+read_spef -corner fast $folder/base_unmoved.spef
 
 # REPAIR
 # Limits first, for the wires between the output stage and the moved buffers, then setup at the slow corner

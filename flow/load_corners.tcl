@@ -22,8 +22,8 @@ read_db $::env(INPUT_DB)
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   unset_case_analysis [get_ports scan_en]
-  set_input_delay {*}[at_mean_arrival clk] -max 565 [get_ports scan_en]
-  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+  set_input_delay {*}[port_reference clk max] -max 565 [get_ports scan_en]
+  set_input_delay {*}[port_reference clk min] -min 0 [get_ports scan_en]
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
