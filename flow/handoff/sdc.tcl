@@ -13,8 +13,8 @@ foreach corner $::env(CORNERS) {
 }
 
 # CONSTRAINTS BEHIND THE TREE
-# With the tree built, each port budget refers to the register whose clock arrives nearest the mean at every
-# corner, and write_sdc names that register's clock pin where the SDC calls the helper
+# With the tree built, late budgets refer to the register whose clock arrives nearest the slow corner's mean
+# and early budgets to the fast corner's, and write_sdc names those registers' clock pins
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
