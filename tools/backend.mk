@@ -2,8 +2,7 @@
 # Clock tree, global route, detailed route and final, each on the database of the one before. From the tree on
 # the stages load the fast libraries beside the slow ones, so hold is repaired at both corners. The macro has
 # one typical view. The timer takes no library twice, so the fast corner reads a run-time copy of it under
-# another library name.
-MACRO_LIBS := $(foreach macro,$(MACROS),$(NLDM)/$(macro).lib)
+# another library name, marked as a macro cell like the slow corner's copy.
 FAST_MACRO_LIBS := $(foreach macro,$(MACROS),$(LAYOUT_DIR)/libs/$(macro)_fast.lib)
 FAST_BLOCK_LIBS_top := $(BANK_VIEW_DIR)/vds_bank_FF.lib
 FAST_LIB_FILES := $(filter-out $(MACRO_LIBS),$(subst _SS_,_FF_,$(LIB_FILES))) $(FAST_MACRO_LIBS) \
@@ -13,7 +12,8 @@ BACKEND_SHARED := flow/load_corners.tcl flow/summary.tcl $(FAST_LIB_FILES)
 
 $(LAYOUT_DIR)/libs/%_fast.lib: $(NLDM)/%.lib
 	@mkdir -p $(dir $@)
-	sed '1s/^library *( *$* *)/library ($*_fast)/' $< > $@
+	@sed -e '1s/^library *( *$* *)/library ($*_fast)/' -e 's/^cell *( *$* *) *{/&\n    is_macro_cell : true;/' $< > $@
+	@head -1 $@ | grep -q '($*_fast)' && [ $$(grep -c is_macro_cell $@) = 1 ] || { rm -f $@; echo "$<: no library or cell line to change"; exit 1; }
 
 # The fast RVT library of simple gates has one more arc group on XOR and XNOR than the slow one. The timer
 # passes it by (STA-1122) and times those cells by their conditional arcs, so the message is let through.
@@ -33,6 +33,19 @@ $(foreach stage,$(BACKEND_STAGES),$(LAYOUT_DIR)/$(stage).odb): private LIB_FILES
 
 FINAL_FILES := $(addprefix $(LAYOUT_DIR)/,final.def final.v final.spef)
 $(FINAL_FILES): $(LAYOUT_DIR)/10_final.odb ;
+
+# PORT SLACK BY GROUP
+# The worst setup at the slow corner and hold at the fast one of each port group, as the last stage times
+# them, for the correlation with sign-off's figures
+$(LAYOUT_DIR)/reports/port_slack.tsv: $(LAYOUT_DIR)/10_final.odb $(LAYOUT_DIR)/final.spef flow/port_slack.tcl $(BACKEND_SHARED)
+	@mkdir -p $(dir $@)
+	@$(LAYOUT_ENV) LIB_FILES='$(LAYOUT_LIB_FILES) $(BLOCK_LIBS)' INPUT_DB=$< INPUT_SPEF=$(LAYOUT_DIR)/final.spef OUTPUT_REPORT=$@ \
+	STAGE_SCRIPT=flow/port_slack.tcl STAGE_CHECKS='$(TIMING_CHECKS)' $(PIN) $(LAYPNR) --allow STA-1122 --allow STA-1556 -exit tools/stage.tcl > $(LAYOUT_DIR)/logs/port_slack.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/port_slack.log; exit 1; }
+	@cat $@
+
+.PHONY: port-slack
+port-slack: $(LAYOUT_DIR)/reports/port_slack.tsv
 
 # GDS
 # KLayout streams the routed DEF with the platform's layer map and puts in the kit's cell layouts as

@@ -20,17 +20,27 @@ eco_cells = $(foreach vt,LVT RVT SLVT,\
   $(ECO_NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
   $(ECO_NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
   $(ECO_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+ECO_SLOW_MACRO := $(ECO_DIR)/libs/fakeram7_2048x39.lib
 ECO_FAST_MACRO := $(ECO_DIR)/libs/fakeram7_2048x39_fast.lib
-ECO_SLOW_LIBS = $(call eco_cells,SS) $(ECO_NLDM)/fakeram7_2048x39.lib $(ECO_BANK_DIR)/views/vds_bank_SS.lib
+ECO_SLOW_LIBS = $(call eco_cells,SS) $(ECO_SLOW_MACRO) $(ECO_BANK_DIR)/views/vds_bank_SS.lib
 ECO_FAST_LIBS = $(call eco_cells,FF) $(ECO_FAST_MACRO) $(ECO_BANK_DIR)/views/vds_bank_FF.lib
 ECO_LEFS = $(ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ECO_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ECO_PLATFORM)/lef/fakeram7_2048x39.lef $(ECO_BANK_DIR)/views/vds_bank.lef
 ECO_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDFH*_R SDFH*_SL ICG*
 
+# Both copies of the macro's view carry the macro mark, as in the base's stages
+$(ECO_SLOW_MACRO): $(ECO_NLDM)/fakeram7_2048x39.lib
+	@mkdir -p $(dir $@)
+	@sed -e 's/^cell *( *fakeram7_2048x39 *) *{/&\n    is_macro_cell : true;/' $< > $@
+	@[ $$(grep -c is_macro_cell $@) = 1 ] || { rm -f $@; echo "$<: no cell line to mark"; exit 1; }
+
 $(ECO_FAST_MACRO): $(ECO_NLDM)/fakeram7_2048x39.lib
 	@mkdir -p $(dir $@)
-	sed '1s/^library *( *fakeram7_2048x39 *)/library (fakeram7_2048x39_fast)/' $< > $@
+	@sed -e '1s/^library *( *fakeram7_2048x39 *)/library (fakeram7_2048x39_fast)/' \
+	  -e 's/^cell *( *fakeram7_2048x39 *) *{/&\n    is_macro_cell : true;/' $< > $@
+	@head -1 $@ | grep -q '(fakeram7_2048x39_fast)' && [ $$(grep -c is_macro_cell $@) = 1 ] \
+	  || { rm -f $@; echo "$<: no library or cell line to change"; exit 1; }
 
 # STAGES
 # Each stage runs through the flow's stage.tcl under laypnr's --no-guess, with the ECO's functional
@@ -38,7 +48,7 @@ $(ECO_FAST_MACRO): $(ECO_NLDM)/fakeram7_2048x39.lib
 ECO_SDC_FUNC := constraints/manisa_vds_eco_func.sdc
 ECO_SDC_SHIFT := constraints/manisa_vds_eco_shift.sdc
 ECO_SHARED := tools/stage.tcl flow/load_corners.tcl flow/top/constraints.tcl flow/summary.tcl $(ECO_SDC_FUNC) \
-  constraints/manisa_vds_common.sdc $(ECO_FAST_MACRO)
+  constraints/manisa_vds_common.sdc constraints/port_reference.tcl $(ECO_SLOW_MACRO) $(ECO_FAST_MACRO)
 ECO_LAYPNR = laypnr -no_splash --no-guess --allow STA-1122 --allow STA-1556 --allow DRT-9890 --allow STA-3793
 ECO_ENV = DESIGN=manisa_vds PLATFORM_DIR=$(ECO_PLATFORM) LIB_FILES='$(ECO_SLOW_LIBS)' FAST_LIB_FILES='$(ECO_FAST_LIBS)' \
   DONT_USE='$(ECO_DONT_USE)' SDC_FILE=$(ECO_SDC_FUNC) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M2-M7 ECO_THREADS=$(ECO_THREADS)
@@ -56,8 +66,8 @@ endef
 
 # The edit moves the feature pins and their buffers, repairs timing against the base's extraction with
 # laypnr's repair (tools/eco_repair.tcl) and writes the change list
-$(ECO_DIR)/eco_1_edit.odb: $(ECO_BASE_DIR)/10_final.odb $(ECO_BASE_DIR)/final.spef eco/edit.tcl tools/eco_repair.tcl \
-  $(ECO_SHARED)
+$(ECO_DIR)/eco_1_edit.odb: $(ECO_BASE_DIR)/10_final.odb $(ECO_BASE_DIR)/final.spef eco/edit.tcl eco/spef_without.py \
+  tools/eco_repair.tcl $(ECO_SHARED)
 	$(call eco_stage,edit,eco/edit.tcl,$<,placement,BASE_SPEF=$(ECO_BASE_DIR)/final.spef ECO_REPAIR=tools/eco_repair.tcl)
 	@grep -h "^feature pins\|^m_feat_tready\|^port buffers\|^cells:\|^wires:\|^eco_" $(ECO_DIR)/logs/edit.log
 
@@ -78,6 +88,17 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/eco_2_route.odb flow/top/final.tcl $(ECO_SHARED
 	@grep -h "^final:\|^clock slow: all\|^clock fast: all" $(ECO_DIR)/logs/final.log
 
 $(addprefix $(ECO_DIR)/,final.def final.v final.spef): $(ECO_DIR)/final.odb ;
+
+# Port slack by group on the ECO's last stage, as for the base
+$(ECO_DIR)/reports/port_slack.tsv: $(ECO_DIR)/final.odb flow/port_slack.tcl $(ECO_SHARED)
+	@mkdir -p $(dir $@)
+	@$(ECO_ENV) INPUT_DB=$< INPUT_SPEF=$(ECO_DIR)/final.spef OUTPUT_REPORT=$@ \
+	STAGE_SCRIPT=flow/port_slack.tcl STAGE_CHECKS='clocked timed' $(ECO_PIN) $(ECO_LAYPNR) -exit tools/stage.tcl > $(ECO_DIR)/logs/port_slack.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/port_slack.log; exit 1; }
+	@cat $@
+
+.PHONY: eco-port-slack
+eco-port-slack: $(ECO_DIR)/reports/port_slack.tsv
 
 # The ECO adds no flop, so its chains are the base's
 $(ECO_DIR)/scan_chains.txt: $(ECO_BASE_DIR)/scan_chains.txt

@@ -19,7 +19,7 @@ LAYOUT_DIR ?= build/$(DESIGN)
 STAGE_DIR ?= flow/$(LEVEL)
 SDC_FUNC ?= constraints/$(DESIGN)_func.sdc
 SDC_SHIFT ?= constraints/$(DESIGN)_shift.sdc
-SDC_SHARED := $(wildcard constraints/$(DESIGN)_common.sdc) /opt/signoff/sdc.tcl
+SDC_SHARED := $(wildcard constraints/$(DESIGN)_common.sdc) constraints/port_reference.tcl /opt/signoff/sdc.tcl
 
 # Every tool run gets four threads on four pinned cores. Layout stops at a constraint that names nothing and
 # at anything else that it would drop or guess.
@@ -48,6 +48,19 @@ corner_libs = $(foreach vt,$(VT_LIST),\
   $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
   $(foreach macro,$(MACROS),$(NLDM)/$(macro).lib)
 LIB_FILES := $(call corner_libs,SS)
+
+# The layout stages read the macros' view from a run-time copy marked as a macro cell. The sign-off helper's
+# register search in laypnr knows macros by that mark alone, and without it takes each SRAM's clock pin for a
+# register's, where sign-off itself leaves the SRAMs out. The list is expanded late, so that it follows the
+# block views that the stages after placement add to LIB_FILES.
+MACRO_LIBS := $(foreach macro,$(MACROS),$(NLDM)/$(macro).lib)
+LAYOUT_MACRO_LIBS := $(foreach macro,$(MACROS),$(LAYOUT_DIR)/libs/$(macro).lib)
+LAYOUT_LIB_FILES = $(filter-out $(MACRO_LIBS),$(LIB_FILES)) $(LAYOUT_MACRO_LIBS)
+
+$(LAYOUT_DIR)/libs/%.lib: $(NLDM)/%.lib
+	@mkdir -p $(dir $@)
+	@sed -e 's/^cell *( *$* *) *{/&\n    is_macro_cell : true;/' $< > $@
+	@[ $$(grep -c is_macro_cell $@) = 1 ] || { rm -f $@; echo "$<: no cell line to mark"; exit 1; }
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -126,18 +139,18 @@ $(NETLIST) $(SYNC_FLOPS) &: $(SYNTH_DIR)/sums/synth
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own
-LAYOUT_ENV = DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES='$(LIB_FILES)' BLOCK_LIBS='$(BLOCK_LIBS)' \
+LAYOUT_ENV = DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES='$(LAYOUT_LIB_FILES)' BLOCK_LIBS='$(BLOCK_LIBS)' \
   LEF_FILES='$(LEF_FILES)' DONT_USE='$(DONT_USE_LAYOUT)' SDC_FILE=$(SDC_FUNC) \
   SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(SIGNAL_LAYERS) SYNC_FLOPS=$(SYNC_FLOPS) SCAN_CHAINS='$(SCAN_CHAINS)' \
   SCAN_ORDER=$(LAYOUT_DIR)/scan_chains_placed.txt SCAN_ORDER_TREE=$(LAYOUT_DIR)/scan_chains.txt
-SETTINGS = $(LIB_FILES) $(BLOCK_LIBS) $(LEF_FILES) $(DONT_USE_LAYOUT) $(SIGNAL_LAYERS) $(SCAN_CHAINS)
+SETTINGS = $(LAYOUT_LIB_FILES) $(BLOCK_LIBS) $(LEF_FILES) $(DONT_USE_LAYOUT) $(SIGNAL_LAYERS) $(SCAN_CHAINS)
 
 # $(call layout_stage,NAME,SCRIPT,INPUT,CHECKS): the stage NAME runs STAGE_DIR/SCRIPT on the database INPUT and
 # ends with laypnr's CHECKS, and with its timing checks where every cell has a timing view. Every stage reads
 # the block views. The recipe's variables are written $$(...), so that they are expanded when the recipe runs
 # and see settings made further down this file, not when $(eval) defines the rule.
 define layout_stage
-$(SUMS)/$(1): $(STAGE_DIR)/$(2) tools/stage.tcl flow/load.tcl flow/checks.tcl $(3) $(SDC_FUNC) $(SDC_SHARED) $(SYNC_FLOPS) $(BLOCK_LEFS) $(BLOCK_LIBS) FORCE
+$(SUMS)/$(1): $(STAGE_DIR)/$(2) tools/stage.tcl flow/load.tcl flow/checks.tcl $(3) $(SDC_FUNC) $(SDC_SHARED) $(SYNC_FLOPS) $(BLOCK_LEFS) $(BLOCK_LIBS) $(LAYOUT_MACRO_LIBS) FORCE
 	$$(call content_stamp,$$(SETTINGS) $(4))
 
 $(LAYOUT_DIR)/$(1).odb: $(SUMS)/$(1)
@@ -165,7 +178,7 @@ $(SUMS)/5_gpl: flow/scan_chains.tcl flow/scan_stitch.tcl
 
 # TIMING BY MODE
 # The placed design timed with each mode's constraints
-$(LAYOUT_DIR)/6_timing_%.rpt: $(LAYOUT_DIR)/6_dpl.odb constraints/$(DESIGN)_%.sdc flow/timing.tcl tools/stage.tcl
+$(LAYOUT_DIR)/6_timing_%.rpt: $(LAYOUT_DIR)/6_dpl.odb constraints/$(DESIGN)_%.sdc flow/timing.tcl tools/stage.tcl $(SDC_SHARED) $(LAYOUT_MACRO_LIBS)
 	@$(LAYOUT_ENV) INPUT_DB=$< SDC_FILE=constraints/$(DESIGN)_$*.sdc STAGE_SCRIPT=flow/timing.tcl STAGE_CHECKS='$(TIMING_CHECKS)' \
 	$(PIN) $(LAYPNR) -exit tools/stage.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
 	@grep -h "^mode" $@

@@ -179,10 +179,10 @@ $$(HANDOFF_PREFIX_$(1))_%.lib: $(HANDOFF_DB_$(1)) $$(HANDOFF_PREFIX_$(1))_%.spef
 	@echo "$$(notdir $$@) written"
 
 # SDC BY MODE
-# Written from a session of all corners, so that each port budget's reference register is the one whose
-# clock arrives nearest the mean at every corner
+# Written from a session of all corners, so that late budgets refer to the register nearest the slow corner's
+# mean clock arrival and early budgets to the one nearest the fast corner's (constraints/port_reference.tcl)
 HANDOFF_SDC_LIBS_$(1) := $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner_libs,$(1),$(corner)))
-$$(HANDOFF_PREFIX_$(1))_%.sdc: $(HANDOFF_DB_$(1)) /opt/signoff/sdc.tcl flow/handoff/sdc.tcl $$(HANDOFF_SPEF_$(1)) \
+$$(HANDOFF_PREFIX_$(1))_%.sdc: $(HANDOFF_DB_$(1)) /opt/signoff/sdc.tcl constraints/port_reference.tcl flow/handoff/sdc.tcl $$(HANDOFF_SPEF_$(1)) \
   $$(filter $(HANDOFF_DIR)/%,$$(HANDOFF_SDC_LIBS_$(1)))
 	$$(call handoff_run,$$(HANDOFF_LOGS_$(1))_sdc_$$*.log,CORNERS='$(HANDOFF_CORNERS)' \
 	  $(foreach corner,$(HANDOFF_CORNERS),LIB_FILES_$(corner)='$(call handoff_corner_libs,$(1),$(corner))' \
