@@ -297,6 +297,29 @@ Bank link
 - While the bank is in reset, ``req_credit``, ``rsp_valid``, ``rsp_idle`` and
   ``drn_valid`` are 0. The top relies on this after a core reset.
 
+A request or a drain start can reach a bank that still has work. The two
+cases are treated differently:
+
+- A request while the bank drains or clears is allowed, including a request
+  in the same cycle as ``drn_start``. The bank holds it in the input register
+  and FIFO and starts no lookup until the 256-cycle bucket clear and the last
+  drain row are done. The request then belongs to the next tile, since
+  ``drn_start`` has cleared the slot counter. Its ``req_credit`` pulse comes
+  when it leaves the FIFO, and ``rsp_idle`` stays 0 until its result is out.
+  The top itself never does this, because the next tile opens only after tile
+  end.
+- ``drn_start`` is not allowed while a request is in the bank, that is from
+  the edge at which the input register takes it until ``rsp_idle`` reads 1 in
+  a cycle after its ``rsp_valid``. A second ``drn_start`` before the clear of
+  the first is done is not allowed either. The outcome is undefined, because
+  ``drn_start`` clears the slot counter under the lookups in flight, a drain
+  read takes the feature macro from a reduce write in the same cycle (the
+  write is lost), and a second start cuts the drain short. The top asserts at
+  each bank's pins that ``drn_start`` comes only while ``rsp_idle`` is 1, so
+  every simulation of the top checks the rule. The assertion does not see a
+  request that the input register took in the cycle before, while
+  ``rsp_idle`` still reads 1.
+
 APB
 ---
 
@@ -373,6 +396,10 @@ Map and coordinate macros
   holding that child's entry and the earlier entries of the same word. They
   are read only in the drain state, when no child retires, and a read does
   not meet a write.
+- The latency from a child's handshake to its map write, taken at the
+  macro's write port, and the children that its limit applies to are stated
+  with P1 in the Manisa-VDS specification, Pipeline and latency. How the
+  testbench measures it is given there under Map latency.
 - The coordinate macro is written when a child that created its parent
   retires, at address {bank, slot}, and read only in the drain state.
 - The next tile writes neither macro before the current tile has ended

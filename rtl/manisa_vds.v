@@ -323,6 +323,16 @@ module manisa_vds (
 
   assign scan_out[63:48] = 16'd0;
 
+  // BANK DRAIN START
+  // A bank may take drn_start only while it holds no request and no earlier drain, which its rsp_idle shows
+  // (interface notes, Bank link). The bank leaves that case undefined, so every simulation checks the top.
+  genvar bank;
+  generate
+    for (bank = 0; bank < 4; bank = bank + 1) begin : g_drain_start_check
+      drain_start_idle: assert property (@(posedge clk) disable iff (!core_reset_n) drn_start[bank] |-> rsp_idle[bank]);
+    end
+  endgenerate
+
   wire [3:0]  result_valid;
   wire [23:0] result_tag;
   wire [35:0] result_slot;

@@ -27,10 +27,23 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
+# FAULTS
+# Three more register stages in front of the map macros keep the function and move every map write from
+# 12 to 15 cycles after the child's handshake, which only the testbench's map latency check can see
+[[fault]]
+patch = "tests/faults/map_write_delay.patch"
+fails = "bench"
+
+# drn_start held high after its first cycle reaches a bank that is clearing, which the top's drain start
+# assertion must stop in every run
+[[fault]]
+patch = "tests/faults/drain_start_repeat.patch"
+fails = "bench"
+
 # MACROS
 [[macro]]
 name = "fakeram7_2048x39"
-model = ["tb/models/fakeram7_2048x39.v"]
+model = ["tb/models/map_write_log.sv", "tb/models/fakeram7_2048x39.v"]
 
 [[macro]]
 name = "fakeram_256x128"

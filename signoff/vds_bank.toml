@@ -43,7 +43,15 @@ model = ["tb/models/fakeram_256x128.v"]
 # The bank is tested where it stands, in the chip's testbench, which also builds the top's map memories
 [[macro]]
 name = "fakeram7_2048x39"
-model = ["tb/models/fakeram7_2048x39.v"]
+model = ["tb/models/map_write_log.sv", "tb/models/fakeram7_2048x39.v"]
+
+# BANK BENCH
+# The top never sends a request while a bank drains, so the bank's own bench drives the next tile's requests
+# from the drn_start cycle on and checks rsp_idle cycle by cycle, which the chip bench cannot see.
+[[extra_bench]]
+top = "vds_bank_tb"
+files = ["tb/vds_bank_tb.sv"]
+plusargs = ["+test=overlap +seed=1", "+test=overlap +seed=2", "+test=separate +seed=3"]
 
 # SCAN
 [[inserted]]

@@ -38,7 +38,7 @@ top_function() {
 }
 
 bank_function() {
-  signoff run signoff/vds_bank.toml -j "$JOBS" --only lock,design,bench --out build/signoff/ci_bank
+  signoff run signoff/vds_bank.toml -j "$JOBS" --only lock,design,bench,coverage,mutants --out build/signoff/ci_bank
 }
 
 step tools tools/need_tools.sh
