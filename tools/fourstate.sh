@@ -14,10 +14,10 @@ fail() {
 # SOURCES
 mkdir -p $out
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || fail "design.json unread"
-for file in $rtl $bench $cells tb/models/fakeram_256x128.v tb/models/fakeram7_2048x39.v; do
+for file in $rtl $bench $cells tb/models/fakeram_256x128.v tb/models/map_write_log.sv tb/models/fakeram7_2048x39.v; do
   [ -r "$file" ] || fail "missing input $file"
 done
-printf '%s\n' $rtl tb/models/fakeram_256x128.v tb/models/fakeram7_2048x39.v "-v $cells" $bench > $out/files.f
+printf '%s\n' $rtl tb/models/fakeram_256x128.v tb/models/map_write_log.sv tb/models/fakeram7_2048x39.v "-v $cells" $bench > $out/files.f
 
 # RUN
 # The kit's flop and clock gate models run without their timing checks

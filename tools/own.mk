@@ -41,7 +41,7 @@ endef
 
 # SCAN SHIFT
 # The top's chains 0 to 47 run through the banks, so the bank's netlist and chains come first
-OWN_SCAN_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram7_2048x39.v
+OWN_SCAN_MODELS := tb/models/fakeram_256x128.v tb/models/map_write_log.sv tb/models/fakeram7_2048x39.v
 OWN_CHAINS_bank := build/vds_bank/scan_chains.txt
 OWN_CHAINS_top := build/manisa_vds/scan_chains.txt
 OWN_SCAN_LEVEL_bank = --level vds_bank $(OWN_OUT_bank)/layout/final.v $(OWN_CHAINS_bank)
