@@ -326,10 +326,11 @@ module manisa_vds (
   // BANK DRAIN START
   // A bank may take drn_start only while it holds no request and no earlier drain, which its rsp_idle shows
   // (interface notes, Bank link). The bank leaves that case undefined, so every simulation checks the top.
+  // The check waits for the port reset as well, because a netlist starts from a random state.
   genvar bank;
   generate
     for (bank = 0; bank < 4; bank = bank + 1) begin : g_drain_start_check
-      drain_start_idle: assert property (@(posedge clk) disable iff (!core_reset_n) drn_start[bank] |-> rsp_idle[bank]);
+      drain_start_idle: assert property (@(posedge clk) disable iff (!rst_n || !core_reset_n) drn_start[bank] |-> rsp_idle[bank]);
     end
   endgenerate
 
