@@ -60,10 +60,6 @@ foreach pin [get_pins {u_bank*/drn_data[*] u_bank*/drn_valid u_bank*/drn_last}] 
   set_dont_touch [get_nets -of_objects $pin]
   set channel [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]
   set_dont_touch [get_nets -of_objects [get_pins -of_objects $channel -filter "direction == output"]]
-
-  # The channel repeater keeps its drive. A hold repair that shrank such repeaters to BUFx2 left the wire
-  # over the bank up to 380 ps of slew at sign-off's slow corner, against 320 ps.
-  set_dont_touch $channel
 }
 puts "drain rows: $repeaters repeaters, in the channel and at y $band_y um"
 

@@ -38,6 +38,21 @@ read_constraints
 # REPAIR ON ROUTED WIRES
 # Hold keeps 5 ps in hand now, for what detailed routing and extraction add
 global_route -start_incremental
+
+# DRAIN ROW REPEATERS
+# Each repeater in the horizontal channel drives its drain row over a bank, whose net is closed to the
+# repairs. The tree stage's hold repair had shrunk some of them to BUFx2, which left up to 380 ps of slew at
+# sign-off's slow corner against 320 ps. They get their BUFx4 back and are closed to every later repair.
+set restored 0
+foreach repeater [get_cells drain_channel_*] {
+  if {[get_property $repeater ref_name] ne "BUFx4_ASAP7_75t_L"} {
+    replace_cell $repeater BUFx4_ASAP7_75t_L
+    incr restored
+  }
+  set_dont_touch $repeater
+}
+puts "drain rows: $restored channel repeaters given their BUFx4 back"
+
 repair_design
 repair_timing -setup -hold -hold_margin 5 -max_buffer_percent 40
 detailed_placement
