@@ -43,15 +43,27 @@ global_route -start_incremental
 # Each repeater in the horizontal channel drives its drain row over a bank, whose net is closed to the
 # repairs. The tree stage's hold repair had shrunk some of them to BUFx2, which left up to 380 ps of slew at
 # sign-off's slow corner against 320 ps. They get their BUFx4 back and are closed to every later repair.
+# Where legalisation has put the band's repeater far from straight above, the wire alone takes the slew to
+# 368 ps with a BUFx4 (sign-off's extraction), so those rows are driven by a BUFx12f, which gave 314 ps.
 set restored 0
+set strong 0
 foreach repeater [get_cells drain_channel_*] {
-  if {[get_property $repeater ref_name] ne "BUFx4_ASAP7_75t_L"} {
-    replace_cell $repeater BUFx4_ASAP7_75t_L
+  set driver [[ord::get_db_block] findInst [get_full_name $repeater]]
+  lassign [$driver getLocation] x y
+  set reach 0.0
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set reach [expr {max($reach, (abs($load_x - $x) + abs($load_y - $y)) / double([[ord::get_db_block] getDbUnitsPerMicron]))}]
+  }
+  set cell [expr {$reach > 160.0 ? "BUFx12f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+  if {$cell eq "BUFx12f_ASAP7_75t_L"} { incr strong }
+  if {[get_property $repeater ref_name] ne $cell} {
+    replace_cell $repeater $cell
     incr restored
   }
   set_dont_touch $repeater
 }
-puts "drain rows: $restored channel repeaters given their BUFx4 back"
+puts "drain rows: $restored channel repeaters resized, $strong of them to BUFx12f for rows over 160 um"
 
 repair_design
 repair_timing -setup -hold -hold_margin 5 -max_buffer_percent 40
