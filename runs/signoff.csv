@@ -1,47 +1,53 @@
 name,figure,value
 manisa_vds,bench_child_rate_pct,100
 manisa_vds,bench_cycles,28814
-manisa_vds,cell_area_um2,5335.01
+manisa_vds,bench_map_latency_all_cycles,30
+manisa_vds,bench_map_latency_cycles,12
+manisa_vds,cell_area_um2,5624.41
 manisa_vds,core_area_um2,133883
 manisa_vds,die_area_um2,135852
 manisa_vds,die_aspect,1.33384
 manisa_vds,excepted_endpoints,276
 manisa_vds,exceptions,10
-manisa_vds,hold_slack_ns,0.005527
+manisa_vds,hold_slack_ns,0.008322
 manisa_vds,max_delays_ns,11.111
 manisa_vds,period_ns,1.111
-manisa_vds,power_mw,167.266
-manisa_vds,setup_slack_ns,0.116563
-manisa_vds,synth_cells,20118
+manisa_vds,power_mw,167.535
+manisa_vds,setup_slack_ns,0.103967
+manisa_vds,synth_cells,20395
 manisa_vds,timed_endpoints,38751
-manisa_vds,wire_length_um,592336
+manisa_vds,wire_length_um,742788
 manisa_vds_eco,bench_child_rate_pct,100
 manisa_vds_eco,bench_cycles,28814
-manisa_vds_eco,cell_area_um2,5335.58
+manisa_vds_eco,bench_map_latency_all_cycles,30
+manisa_vds_eco,bench_map_latency_cycles,12
+manisa_vds_eco,cell_area_um2,5624.41
 manisa_vds_eco,core_area_um2,133883
 manisa_vds_eco,die_area_um2,135852
 manisa_vds_eco,die_aspect,1.33384
 manisa_vds_eco,excepted_endpoints,276
 manisa_vds_eco,exceptions,10
-manisa_vds_eco,hold_slack_ns,0.004862
+manisa_vds_eco,hold_slack_ns,0.008322
 manisa_vds_eco,max_delays_ns,11.111
 manisa_vds_eco,period_ns,1.111
-manisa_vds_eco,power_mw,167.279
-manisa_vds_eco,setup_slack_ns,0.133434
-manisa_vds_eco,synth_cells,20118
+manisa_vds_eco,power_mw,167.542
+manisa_vds_eco,setup_slack_ns,0.043058
+manisa_vds_eco,synth_cells,20395
 manisa_vds_eco,timed_endpoints,38751
-manisa_vds_eco,wire_length_um,604173
+manisa_vds_eco,wire_length_um,754558
 vds_bank,bench_child_rate_pct,100
 vds_bank,bench_cycles,28814
-vds_bank,cell_area_um2,3060.74
+vds_bank,bench_map_latency_all_cycles,30
+vds_bank,bench_map_latency_cycles,12
+vds_bank,cell_area_um2,3060.4
 vds_bank,core_area_um2,20946.8
 vds_bank,die_area_um2,21579.2
 vds_bank,excepted_endpoints,0
 vds_bank,exceptions,2
-vds_bank,hold_slack_ns,0.010572
+vds_bank,hold_slack_ns,0.010512
 vds_bank,period_ns,1.111
-vds_bank,power_mw,35.3421
-vds_bank,setup_slack_ns,0.038779
+vds_bank,power_mw,35.3406
+vds_bank,setup_slack_ns,0.056029
 vds_bank,synth_cells,13720
 vds_bank,timed_endpoints,21142
-vds_bank,wire_length_um,213131
+vds_bank,wire_length_um,213426
