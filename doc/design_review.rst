@@ -348,3 +348,58 @@ it.
      - The Clock tree section names the seven stages of the built bank
        tree.
      - ms1 own clock script: bank 282.6 ps derated, flat 564.1 ps
+
+Review of release 1.0
+=====================
+
+Release 1.0 (run rel1) was read as a block owner reads it before chip
+integration. Three findings remained. Each row names the fix and the run that
+covers it. Run rel2 is the release run of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 8 25 15
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Map latency not measured
+     - The specification limits a first-probe, uncontended child to 14
+       cycles from its handshake to its map write. The README gave 12 cycles
+       by design, and no run measured it at the ports or at the macros.
+     - medium
+     - The testbench pairs each accepted child with its write at the map
+       macro's write port, as the macro model sees it, and fails a counted
+       child over 14 cycles (specification, Pipeline and latency). A fault of
+       three register stages in the map write path must fail the bench.
+     - lat-2 (12 cycles at most over 205 counted children); flt-1 (the
+       delay caught); rel2 goals and faults
+   * - Surviving mutants without a test
+     - The top's survivor (``~start`` stuck at 1 in bank 0's ``rsp_idle``)
+       had no analysis. The bank's five showed only on a request or drain
+       start while the bank was busy, and the interface did not say whether
+       that stimulus is allowed.
+     - medium
+     - The interface notes (Bank link) allow a request during a drain and
+       forbid ``drn_start`` while the bank holds work. A bank-level testbench
+       drives the allowed case and catches two of the five. The top asserts
+       the forbidden case at every bank's pins, and a fault that repeats
+       ``drn_start`` must fail the bench. The top's survivor changes no port of
+       the top, and a probe of our own caught it at the bank's pins. The rest
+       stay listed misses (run record, Surviving mutants).
+     - mut-b1 (3 survivors of 5); flt-1 (repeated drain start caught); CI
+       runs the bank's coverage and mutants
+   * - Layout timing views apart from sign-off
+     - The ECO edit read hold on ``u_feat_out.out_valid`` at +114.4 ps and
+       sign-off at +4.9 ps. The layout stages picked their port reference
+       register with the SRAMs counted as registers and one register for both
+       corners.
+     - high
+     - The moved nets of the ECO are estimated afresh after the move. Every
+       layout stage reads the SRAM views with the macro mark and refers late
+       budgets to the slow corner's register and early budgets to the fast
+       corner's, as sign-off does one corner at a time.
+     - bank-s10, top-s10, eco-s5 (correlation record); ECO hold at FF on
+       ``out_valid`` +65.1 ps (eco-s5)
