@@ -1,4 +1,141 @@
+========
+Releases
+========
+
+Release 1.1
 ===========
+
+Release 1.1 is commit 86ff91a. Run rel2 cloned that commit into an empty
+checkout (``build/`` a link to an empty folder) and ran::
+
+    make signoff SIGNOFF_ARGS=--release
+
+on eight pinned cores with eight jobs, as rel1 did. Its sign-off runs are
+bank-s11, top-s11 and eco-s6.
+
+Verdicts
+--------
+
+===================== ========================================================
+configuration         verdict (last line of the sign-off run)
+===================== ========================================================
+``vds_bank``          bank-s11: SIGNOFF PASS vds_bank: 29 passed; not
+                      applicable: frozen, antenna, rebuilt, levels, faults
+``manisa_vds``        top-s11: SIGNOFF PASS manisa_vds: 31 passed; not
+                      applicable: frozen, antenna, rebuilt
+``manisa_vds_eco``    eco-s6: SIGNOFF PASS manisa_vds_eco: 31 passed; not
+                      applicable: antenna, rebuilt, faults
+===================== ========================================================
+
+The top's faults check caught both faults (the map write delay and the
+repeated drain start). The record check passed at every level against
+``runs/signoff.csv`` of commit 86ff91a. ``make signoff`` ended with
+``make signoff: failed: top-own eco-own``: of the own scripts only the clock
+script failed, at both tops, with 639.1 ps of flat insertion at SS with the
+late derate against the specification's 590 ps (latest sink
+``u_column1.u_upper_reg.q[242]``, earliest ``u_bank0/u_feat0.u_ram/clk`` at
+551.9 ps, skew 87.2 ps). signoff/pending lists it. The cause is not settled:
+the top's clock reads some 60 ps later than in release 1.0, and one stage of
+the drain column register's gated subtree in the north band takes 87 ps on a
+long wire.
+
+Steps
+-----
+
+``build/signoff_steps.txt`` of rel2 (wall time, largest process's memory):
+
+============== ====== ======= ======
+step           result time    memory
+============== ====== ======= ======
+bank-layout    pass     69 s  0.9 GB
+bank-signoff   pass    582 s  4.2 GB
+bank-own       pass    143 s  0.6 GB
+top-layout     pass    306 s  2.1 GB
+top-signoff    pass   1711 s 14.2 GB
+top-own        FAIL
+eco-layout     pass    149 s  1.8 GB
+eco-except     pass      0 s  0.0 GB
+eco-signoff    pass   1734 s 13.9 GB
+eco-own        FAIL
+eco-equiv      pass     24 s  0.7 GB
+handoff        pass    224 s  1.3 GB
+============== ====== ======= ======
+
+Whole run: 107 minutes, at most 23.6 GB in use. The step table records no
+time for a failed own step, because the timing file then opens with the exit
+status line.
+
+Before and after
+----------------
+
+Release 1.0 figures are from rel1, release 1.1 figures from rel2.
+
+=============================== ======================== ========================
+figure                          release 1.0 (rel1)       release 1.1 (rel2)
+=============================== ======================== ========================
+bank setup SS, hold FF          +38.8, +10.6 ps          +56.0, +10.5 ps
+base setup SS, hold FF          +116.6, +5.5 ps          +104.0, +8.3 ps
+ECO setup SS, hold FF           +133.4, +4.9 ps          +43.1, +8.3 ps
+ECO hold FF on out_valid        +4.9 ps                  +65.1 ps
+ECO edit's view of out_valid    +114.4 ps                above +76 ps
+ECO cells changed               301 (2 removed, 269      259 (259 moved)
+                                resized, 271 moved)
+flat clock insertion, SS        564.1 ps                 639.1 ps (missed, 590)
+flat clock skew                 55.6 ps                  87.2 ps
+flat timing, top, worst         +38.8 / +5.5 ps          +56.0 / +8.3 ps
+SLVT share bank, base, ECO      0.32, 0.74, 1.60%        0.13, 1.35, 1.35%
+placed cells bank, top          18,028, 27,466           17,992, 30,527
+power, workload at TT           167.3 mW                 167.5 mW
+map latency (P1)                not measured             12 cycles
+faults of the project           none                     2, both caught
+bank mutants (with bank bench)  90.0 and 90.0%           90.0 and 90.0% (93.3
+                                                         and 95.0%)
+=============================== ======================== ========================
+
+Runs of release 1.1
+-------------------
+
+The layouts of both levels were rebuilt in this release (the port reference
+registers, the ECO's moved nets, the drain repeaters), so the record of
+``runs/signoff.csv`` was renewed before rel2. Sign-off refuses ``--record``
+together with ``--release``, so the record runs came first.
+
+bank-s10
+  The bank's whole record run, SIGNOFF FAIL on gate simulation alone: the new
+  drain start assertion of the top fired in the reset_both run, whose random
+  phase runs the bank's netlist from a random state with ``rst_n`` high before
+  any reset. The testbench now turns the design's assertions off from the
+  random start until the core reset has been pulsed (commit 80e13a9). A gate
+  simulation of the bank then passed 20 of 20. The layout did not change, so
+  the figures of bank-s10 stand.
+
+top-s8
+  The top's whole record run, SIGNOFF FAIL on electrical (and levels, for the
+  bank's failed run): eight pins over the 320 ps slew limit at SS, up to
+  380 ps, all at the band repeaters of drain rows that cross a bank. The tree
+  stage's hold repair had shrunk 910 of the 1,032 channel repeaters, which
+  drive those rows, from BUFx4 to BUFx2. Closing them to the repairs in the
+  tree stage moved the banks' clock trunk by 30 ps and doubled the hold
+  buffers, so that change was taken back, and the global-route stage gives
+  the repeaters their BUFx4 back instead.
+
+top-s9, eco-s4
+  Figure checks only (bench, size, placement, routing, power, slack,
+  exceptions, electrical). Five pins were still over, up to 368 ps. The band
+  repeater of those rows had been legalised up to 35 um off its pin's column,
+  and the wire sets the slew: timed on sign-off's extraction, a BUFx6f gave
+  340 ps, a BUFx8 327 ps and a BUFx12f 314 ps on the worst row.
+
+elec-1
+  Sign-off's electrical check alone on the top, after every channel
+  repeater whose row reaches further than 160 um got a BUFx12f (687 of
+  1,032, commit 0239793): 13 of 13 items pass.
+
+top-s10, eco-s5
+  The figure checks again on the final layouts, with ``--record``: every
+  check passed. Setup at SS +104.0 ps (base) and +43.1 ps (ECO), hold at FF
+  +8.3 ps, power 167.5 mW.
+
 Release 1.0
 ===========
 
@@ -13,7 +150,7 @@ each level and of the ECO, the ECO's equivalence proof, and the hand-off views
 of both revisions. Sign-off ran on eight pinned cores with eight jobs.
 
 Verdicts
-========
+--------
 
 ===================== ========================================================
 configuration         verdict (last line of the sign-off run)
@@ -33,7 +170,7 @@ below it). The record check passed at the top and the ECO (18 of 18 items at
 the ECO) against ``runs/signoff.csv``. signoff/pending is empty.
 
 Steps
-=====
+-----
 
 ``build/signoff_steps.txt`` of rel1 (wall time, largest process's memory):
 
@@ -59,7 +196,7 @@ Whole run: 104 minutes, at most 22.4 GB of the machine's memory in use
 and every own check passed``.
 
 Own scripts
-===========
+-----------
 
 ============================= ======================== ======================== ========================
 check                         bank                     top, base                top, ECO

@@ -233,6 +233,106 @@ their slacks are estimates. Cell counts leave out taps, end caps and fill.
      - 
      - `Release 1.0`_
 
+   * - lat-2
+     - top
+     - bench: map latency at the map macros, 205 counted children
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - spec, Map latency
+   * - flt-1
+     - top
+     - faults: the map write delay and the repeated drain start both fail the bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Surviving mutants`_
+   * - mut-b1
+     - bank
+     - mutants with the bank testbench: 28 of 30, 19 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Surviving mutants`_
+   * - bank-s10
+     - bank
+     - record run, SIGNOFF FAIL on gatesim only (assertion in the random start of reset_both)
+     - +56.0
+     - 0
+     - +10.5 at FF
+     - 0
+     - 0
+     - 17,992 placed
+     - 3,060 um2
+     - `Releases`_
+   * - top-s8
+     - top, base
+     - record run, SIGNOFF FAIL on electrical: 8 slew pins up to 380 ps on drain rows
+     - +110.9
+     - 0
+     - +8.0 at FF
+     - 0
+     - 0
+     - 30,628 placed
+     - 5,624 um2
+     - `Releases`_
+   * - top-s9, eco-s4
+     - top, both
+     - figure checks, FAIL electrical: 5 slew pins up to 368 ps
+     - +88.0 base, +23.6 ECO
+     - 0
+     - +8.4 at FF
+     - 0
+     - not run
+     - 30,536 placed
+     - 5,517 um2
+     - `Releases`_
+   * - elec-1
+     - top, base
+     - electrical alone after the BUFx12f drain repeaters: pass
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - 
+     - `Releases`_
+   * - top-s10, eco-s5
+     - top, both
+     - figure checks with --record on the final layouts: pass
+     - +104.0 base, +43.1 ECO
+     - 0
+     - +8.3 at FF
+     - 0
+     - not run
+     - 30,527 placed
+     - 5,624 um2
+     - `Layout timing`_
+   * - rel2
+     - both, both revisions
+     - release 1.1 from a clean checkout of 86ff91a: bank-s11, top-s11 and eco-s6 SIGNOFF PASS with --release; own scripts pass but the clock script at both tops (639.1 ps against 590); ECO equivalence and hand-off pass (107 min, 23.6 GB)
+     - +56.0 bank, +104.0 base, +43.1 ECO
+     - 0
+     - +10.5 bank, +8.3 base and ECO (FF)
+     - 0
+     - 0
+     - 17,992 and 30,527 placed
+     - 
+     - `Releases`_
+
 .. _Bank placement: bank_placement.rst
 .. _Top placement: top_placement.rst
 .. _Bank back end: bank_backend.rst
@@ -241,3 +341,6 @@ their slacks are estimates. Cell counts leave out taps, end caps and fill.
 .. _Closure: closure.rst
 .. _ECO runs: eco.rst
 .. _Release 1.0: release.rst
+.. _Releases: release.rst
+.. _Layout timing: layout_correlation.rst
+.. _Surviving mutants: mutants.rst
