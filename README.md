@@ -56,7 +56,7 @@ Not misses of a limit:
   the bank's pins by a probe of our own). At a release sign-off counts the chip testbench alone, which leaves the
   bank at 3 of 30 and 2 of 20.
 - The drain start assertion does not see a request that the bank took one cycle before `drn_start`.
-- Sign-off's timer reads output ports that refer to a register up to 29 ps better than the layout tool does,
+- Sign-off's timer reads output ports that refer to a register up to 36 ps better than the layout tool does,
   because it takes the register's arrival on the side of the data (correlation record). The layout's view is
   the pessimistic one.
 - DRC is judged on the windows that sign-off draws. Figures that rest on the SRAMs' typical-only views are
