@@ -14,12 +14,6 @@ proc pin_um {iterm} {
   return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
 }
 
-proc place_cell {inst x y} {
-  set master [$inst getMaster]
-  $inst setLocation [expr {round($x * $::dbu - [$master getWidth] / 2)}] [expr {round($y * $::dbu - [$master getHeight] / 2)}]
-  $inst setPlacementStatus PLACED
-}
-
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "vds_bank"} { lappend banks $inst }
@@ -107,6 +101,66 @@ for {set stage 0} {$stage < $trunk_stages} {incr stage} {
   lappend stops [list $x $y]
 }
 
+# Each trunk buffer is set on a legal site at its stop and marked FIRM, so that legalisation moves the
+# logic round it. Left PLACED, the crowd of drain repeaters and channel logic pushed the third buffer 37 um
+# and the last one 22 um off their stops, which lengthened the wire between them to 180 um and put the bank
+# pins 40 ps later. The site is the nearest one, in the stop's row or the rows next to it, that no fixed cell,
+# tap or macro halo covers.
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {![$inst isFixed]} continue
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  if {$halo ne "NULL"} {
+    lappend fixed_boxes [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+      [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+  } else {
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc site_is_free {x1 y1 x2 y2} {
+  foreach box $::fixed_boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} { return 0 }
+  }
+  return 1
+}
+
+proc place_firm {inst x y} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set want_x [expr {round($x * $::dbu - $width / 2.0)}]
+  set want_y [expr {round($y * $::dbu - $height / 2.0)}]
+  set best ""
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {abs([$box yMin] - $want_y) > 4 * $height} continue
+    set site_width [[$row getSite] getWidth]
+    set origin [$box xMin]
+    set centre [expr {$origin + round(double($want_x - $origin) / $site_width) * $site_width}]
+    for {set step 0} {$step <= 200} {incr step} {
+      foreach sign {1 -1} {
+        set left [expr {$centre + $sign * $step * $site_width}]
+        if {$left < [$box xMin] || $left + $width > [$box xMax]} continue
+        set cost [expr {abs($left - $want_x) + abs([$box yMin] - $want_y)}]
+        if {$best ne "" && $cost >= [lindex $best 0]} continue
+        if {[site_is_free $left [$box yMin] [expr {$left + $width}] [expr {[$box yMin] + $height}]]} {
+          set best [list $cost $left [$box yMin] [$row getOrient]]
+        }
+      }
+    }
+  }
+  if {$best eq ""} { error "no free site for [$inst getName] near ($x, $y)" }
+  lassign $best cost left bottom orient
+  $inst setOrient $orient
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus FIRM
+  lappend ::fixed_boxes [list $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]
+  return [expr {$cost / double($::dbu)}]
+}
+
 set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set driven [$block findNet clk]
 set trunk_cells {}
@@ -118,7 +172,8 @@ foreach stop $stops {
   set driven [odb::dbNet_create $block clknet_trunk_$stage]
   $driven setSigType CLOCK
   [$buffer findITerm Y] connect $driven
-  place_cell $buffer {*}$stop
+  set off [place_firm $buffer {*}$stop]
+  puts [format "trunk buffer %d at (%.1f, %.1f), %.2f um off its stop" $stage {*}[lmap v [$buffer getLocation] {expr {$v / double($dbu)}}] $off]
   lappend trunk_cells $buffer
 }
 foreach bank $banks {

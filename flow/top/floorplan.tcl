@@ -234,5 +234,22 @@ set output_stage [lsort -unique [concat \
   [registers_at [get_fanout -from [get_ports m_feat_tready] -endpoints_only -flat]]]]
 hold_in_region output_stage [list [expr {$core_ux - $output_stage_width}] $band_y $core_ux $core_uy] $output_stage
 
+# DRAIN COLUMNS
+# Each column's row registers and their clock gates stand in the north band above their own banks, where the
+# drain rows arrive over the northern bank. Left free, the placer drew a third of them toward the bank pins,
+# into the channels west of and between the banks, where each gate's subtree then spanned over 150 um and
+# its last register took the clock 60 ps after the rest of the top. The regions take the band's upper rows
+# only: legalisation keeps every other cell out of a region, and the band's lower rows hold the drain rows'
+# repeaters and the final mux. The east column stops short of the output stage's region.
+set column_height 10.0
+foreach column {0 1} west_bank {u_bank0 u_bank1} {
+  set box [[cell_named $banks $west_bank] getBBox]
+  set left [um [$box xMin]]
+  set right [expr {min([um [$box xMax]], $core_ux - $output_stage_width)}]
+  set members [lmap inst [$block getInsts] {
+    expr {[string match "u_column$column.*" [$inst getName]] ? $inst : [continue]}}]
+  hold_in_region drain_column$column [list $left [expr {$core_uy - $column_height}] $right $core_uy] $members
+}
+
 report_design_area
 write_db $::env(OUTPUT_DB)
