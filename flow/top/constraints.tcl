@@ -2,7 +2,13 @@
 # As in the bank's stages, the repairs see scan_en free, so that the chains' hold checks are repaired. At the
 # top scan_en also reaches the pclk chain, and its setup budget is that of the shift mode's 10 ns period,
 # which sign-off times on its own. Its setup paths are left out here and its hold paths kept.
-proc read_constraints {} {
+#
+# A hold margin, where a repair asks for one, is taken off the early budget of every input timed on clk. The
+# top's own registers take the clock about 14 ps after the banks' registers on average (FF, flat), because
+# the tree builder balances them to the bank view's longest clock path. Sign-off refers the budgets to the
+# mean of the top's registers, the flat timing to the mean of all, which lies 8.6 ps earlier, and there a
+# scan input read -0.3 ps of hold where sign-off read +8.3 ps.
+proc read_constraints {{hold_margin 0}} {
   read_sdc $::env(SDC_FILE)
   unset_case_analysis [get_ports scan_en]
   set_input_delay {*}[port_reference clk max] -max 0 [get_ports scan_en]
@@ -10,6 +16,13 @@ proc read_constraints {} {
   set_false_path -setup -from [get_ports scan_en]
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
+  }
+  if {$hold_margin > 0} {
+    set inputs [get_ports {s_child_tdata[*] s_child_tvalid s_child_tlast m_feat_tready m_map_tready}]
+    for {set chain 0} {$chain < 63} {incr chain} {
+      lappend inputs [get_ports "scan_in\[$chain\]"]
+    }
+    set_input_delay {*}[port_reference clk min] -min [expr {-$hold_margin}] $inputs
   }
 
   # Inputs that nothing reads (the ignored child bits, the byte-address bits and the unused write data) time

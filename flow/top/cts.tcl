@@ -200,8 +200,9 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 source flow/scan_order.tcl
 
 # CONSTRAINTS BEHIND THE TREE
+# The inputs timed on clk keep 15 ps of hold in hand (flow/top/constraints.tcl)
 set ::clock_tree_built 1
-read_constraints
+read_constraints 15
 
 # REPAIR
 # Hold is repaired at both corners without a margin of the flow's own, since the constraints' 10 ps of hold

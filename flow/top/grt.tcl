@@ -33,10 +33,10 @@ puts [format "registers' mean clock arrival %.1f ps" [expr {[tcl::mathop::+ {*}$
 foreach pin [get_pins {u_bank*/clk u_map0.u_ram/clk u_map1.u_ram/clk u_pcoord.u_ram/clk}] {
   puts [format "%s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
-read_constraints
+read_constraints 15
 
 # REPAIR ON ROUTED WIRES
-# Hold keeps 5 ps in hand now, for what detailed routing and extraction add
+# Hold keeps 5 ps in hand now, for what detailed routing and extraction add, and the inputs timed on clk 15
 global_route -start_incremental
 
 # DRAIN ROW REPEATERS
