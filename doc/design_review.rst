@@ -403,3 +403,42 @@ covers it. Run rel2 is the release run of release 1.1.
        corner's, as sign-off does one corner at a time.
      - bank-s10, top-s10, eco-s5 (correlation record); ECO hold at FF on
        ``out_valid`` +65.1 ps (eco-s5)
+
+Release run rel2
+================
+
+The first release run of release 1.1 (rel2, commit 86ff91a) passed sign-off at
+every level and failed one own script. Two findings followed; the release was
+made again from the fixed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 8 25 15
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Flat clock insertion over the limit
+     - The own clock script read 551.9 to 639.1 ps at SS with the late
+       derate against the specification's 590 ps (Clock tree). Legalisation
+       had pushed two trunk buffers 37 and 22 um off their stops, and the
+       placer had drawn 344 of the 1,028 drain column registers out of the
+       north band, so that a column gate's subtree reached down to the bank
+       channel.
+     - high
+     - The trunk buffers go on free legal sites at their stops, FIRM. The
+       column registers and gates stand in regions of the north band's upper
+       rows above their banks, as the plan places the drain.
+     - top-s12 (own clock script 488.8 to 537.1 ps); rel3
+   * - Flat hold at the scan inputs
+     - With the faster trunk, the top's registers take the clock about 14 ps
+       after the banks' on average (FF). Sign-off refers port budgets to the
+       top's registers and passed (top-s12), but the own flat timing, which
+       refers them to all registers, read -0.3 ps of hold from
+       ``scan_in[55]``.
+     - medium
+     - The tree and global-route repairs keep 15 ps of hold on the inputs
+       timed on clk.
+     - top-s13 and the own flat timing on its layout; rel3

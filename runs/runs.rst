@@ -332,6 +332,39 @@ their slacks are estimates. Cell counts leave out taps, end caps and fill.
      - 17,992 and 30,527 placed
      - 
      - `Releases`_
+   * - top-s12
+     - top
+     - layout of 1b5a10b (trunk FIRM, drain columns in the band), whole sign-off with --record: 29 pass, levels fails on a stale bank report in the working folder; own flat timing fails at FF (-0.3 ps hold from scan_in[55]), own clock script 488.8 to 537.1 ps
+     - +127.4
+     - 0
+     - +8.3 at FF
+     - 0
+     - 0
+     - 28,660 placed
+     - 5,398 um2
+     - `Top back end`_
+   * - top-s13
+     - top
+     - layout of 1556266 (15 ps of hold kept on clk inputs), whole sign-off with --record: 29 pass, levels as in top-s12; every own script passes (clock 489.8 to 537.7 ps, skew 47.9 ps; flat hold +8.1 ps at FF)
+     - +112.0
+     - 0
+     - +8.1 at FF
+     - 0
+     - 0
+     - 28,713 placed
+     - 5,407 um2
+     - `Top back end`_
+   * - eco-s7
+     - top, ECO
+     - ECO on the base layout of 1556266 (3 hold buffers behind m_feat_tready removed, 259 port buffers moved), whole sign-off with --record: 29 pass (frozen included), levels as in top-s12
+     - +41.0
+     - 0
+     - +8.1 at FF
+     - 0
+     - 0
+     - 28,710 placed
+     - 5,407 um2
+     - `ECO runs`_
 
 .. _Bank placement: bank_placement.rst
 .. _Top placement: top_placement.rst

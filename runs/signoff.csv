@@ -3,38 +3,38 @@ manisa_vds,bench_child_rate_pct,100
 manisa_vds,bench_cycles,28814
 manisa_vds,bench_map_latency_all_cycles,30
 manisa_vds,bench_map_latency_cycles,12
-manisa_vds,cell_area_um2,5624.41
+manisa_vds,cell_area_um2,5407.01
 manisa_vds,core_area_um2,133883
 manisa_vds,die_area_um2,135852
 manisa_vds,die_aspect,1.33384
 manisa_vds,excepted_endpoints,276
 manisa_vds,exceptions,10
-manisa_vds,hold_slack_ns,0.008322
+manisa_vds,hold_slack_ns,0.008135
 manisa_vds,max_delays_ns,11.111
 manisa_vds,period_ns,1.111
-manisa_vds,power_mw,167.535
-manisa_vds,setup_slack_ns,0.103967
+manisa_vds,power_mw,167.514
+manisa_vds,setup_slack_ns,0.112023
 manisa_vds,synth_cells,20395
 manisa_vds,timed_endpoints,38751
-manisa_vds,wire_length_um,742788
+manisa_vds,wire_length_um,612681
 manisa_vds_eco,bench_child_rate_pct,100
 manisa_vds_eco,bench_cycles,28814
 manisa_vds_eco,bench_map_latency_all_cycles,30
 manisa_vds_eco,bench_map_latency_cycles,12
-manisa_vds_eco,cell_area_um2,5624.41
+manisa_vds_eco,cell_area_um2,5406.76
 manisa_vds_eco,core_area_um2,133883
 manisa_vds_eco,die_area_um2,135852
 manisa_vds_eco,die_aspect,1.33384
 manisa_vds_eco,excepted_endpoints,276
 manisa_vds_eco,exceptions,10
-manisa_vds_eco,hold_slack_ns,0.008322
+manisa_vds_eco,hold_slack_ns,0.008135
 manisa_vds_eco,max_delays_ns,11.111
 manisa_vds_eco,period_ns,1.111
-manisa_vds_eco,power_mw,167.542
-manisa_vds_eco,setup_slack_ns,0.043058
+manisa_vds_eco,power_mw,167.52
+manisa_vds_eco,setup_slack_ns,0.040999
 manisa_vds_eco,synth_cells,20395
 manisa_vds_eco,timed_endpoints,38751
-manisa_vds_eco,wire_length_um,754558
+manisa_vds_eco,wire_length_um,621885
 vds_bank,bench_child_rate_pct,100
 vds_bank,bench_cycles,28814
 vds_bank,bench_map_latency_all_cycles,30

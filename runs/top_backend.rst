@@ -35,6 +35,43 @@ SS without derates, with the banks' registers counted as their pin's arrival
 plus the bank's own 235 to 267 ps from bank-b7. No flat session with the
 bank's netlist has been run.
 
+Trunk and drain columns (release 1.1)
+-------------------------------------
+
+Release run rel2 read 551.9 to 639.1 ps of flat insertion at SS with the late
+derate, over the 590 ps limit. Timing the rel2 layout again sink by sink
+showed two causes, both of placement:
+
+- Legalisation had pushed the third trunk buffer 37 um west and the last one
+  22 um south of their stops, into room left between the drain repeaters of
+  the bank channel. The wire from the third to the last grew to 180 um on
+  M6 and M7, the last buffer saw 135 ps of input slew, and its stage took
+  88 ps. The bank pins took the clock at 283 ps (derated).
+- The placer had drawn 344 of the 1,028 drain column registers out of the
+  north band toward the bank pins, into the channel west of the banks and
+  the channel between them. A column gate's subtree then reached from the
+  band to the bank channel: the latest sink, ``u_column1.u_upper_reg.q[242]``,
+  stood at (112.5, 145.5) um, and one stage of its subtree took 85 ps on a
+  long wire.
+
+Each trunk buffer now goes on the nearest free legal site to its stop and is
+set FIRM, so that legalisation moves the logic round it (0.03 to 0.07 um off
+each stop). Each column's registers and clock gates stand in a region of the
+band's upper 10 um above their own banks; a region keeps every other cell
+out, so the band's lower rows stay open for the drain repeaters and the final
+mux. On the layout's own extraction, the own clock script read rel2's layout
+at 536.7 to 612.8 ps and the new one at 477.9 to 524.7 ps, and sign-off's
+extraction adds about 12 to 26 ps to those.
+
+The faster trunk also showed a gap that the flat timing alone sees. The top's
+own registers take the clock about 14 ps after the banks' registers on
+average (FF, flat: 305.1 against 290.9 ps), because the tree builder balances
+them to the bank view's longest clock path. Sign-off refers the port budgets
+to the mean of the top's registers, the flat timing to the mean of all, so
+top-s12 passed sign-off while the own flat timing read -0.3 ps of hold at FF
+on ``scan_in[55]`` (sign-off +9.4 ps). The tree and global-route repairs now
+keep 15 ps of hold in hand on the child, ready and core scan inputs.
+
 Faults met and their fixes
 ==========================
 
