@@ -354,7 +354,7 @@ Review of release 1.0
 
 Release 1.0 (run rel1) was read as a block owner reads it before chip
 integration. Three findings remained. Each row names the fix and the run that
-covers it. Run rel2 is the release run of release 1.1.
+covers it. Runs rel2 and rel3 are the release runs of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +375,7 @@ covers it. Run rel2 is the release run of release 1.1.
        child over 14 cycles (specification, Pipeline and latency). A fault of
        three register stages in the map write path must fail the bench.
      - lat-2 (12 cycles at most over 205 counted children); flt-1 (the
-       delay caught); rel2 goals and faults
+       delay caught); rel2 and rel3 goals and faults
    * - Surviving mutants without a test
      - The top's survivor (``~start`` stuck at 1 in bank 0's ``rsp_idle``)
        had no analysis. The bank's five showed only on a request or drain

@@ -161,6 +161,45 @@ ECO apb, setup          +24.8    -0.2      +7.7       +17.3   input / input
 The other rows differ by less than 10 ps: the bank's request and config
 groups, and every hold check but the bank's response.
 
+On the rebuilt tops (top-s13, eco-s7)
+-------------------------------------
+
+After rel2 the top was laid out again (trunk and drain columns, 15 ps of hold
+kept on the clk inputs; top back-end record). The bank is unchanged, so its
+table above stands. The same comparison on the rebuilt tops, from
+``make port-slack`` and ``make eco-port-slack`` against record runs top-s13
+and eco-s7 (``flow/port_correlation.py``):
+
+Base top (``manisa_vds``, top-s13):
+
+======= ================ ================== ========== =============== ================= ==========
+group   setup SS, layout setup SS, sign-off difference hold FF, layout hold FF, sign-off difference
+======= ================ ================== ========== =============== ================= ==========
+child   +219.8           +254.9             +35.1      +33.3           +29.6             -3.7
+feature +107.9           +112.0             +4.1       +35.3           +54.6             +19.3
+map     +158.5           +164.9             +6.4       +31.0           +31.5             +0.5
+apb     +5260.4          +5283.3            +22.9      +8.6            +8.1              -0.5
+======= ================ ================== ========== =============== ================= ==========
+
+ECO top (``manisa_vds_eco``, eco-s7):
+
+======= ================ ================== ========== =============== ================= ==========
+group   setup SS, layout setup SS, sign-off difference hold FF, layout hold FF, sign-off difference
+======= ================ ================== ========== =============== ================= ==========
+child   +109.9           +144.9             +35.0      +33.3           +29.6             -3.7
+feature +41.1            +41.0              -0.1       +42.7           +43.3             +0.6
+map     +158.5           +164.9             +6.4       +31.0           +31.5             +0.5
+apb     +5260.4          +5283.3            +22.9      +8.6            +8.1              -0.5
+======= ================ ================== ========== =============== ================= ==========
+
+Every difference over 10 ps is again on sign-off's side. The child setup
+(+35.1 and +35.0 ps) and APB setup (+22.9 ps) rows are the output-port and
+APB-input cases split above. The base's feature hold (+19.3 ps) is new: the
+layout reads its worst feature end at +35.3 ps, sign-off at +54.6 ps; it was
+not split into its parts. The ECO's hold on ``u_feat_out.out_valid`` reads
++43.3 ps at FF in eco-s7 (aim 10 ps): the ECO took out the three hold buffers
+that the base's 15 ps input margin had put behind ``m_feat_tready``.
+
 What was not done
 -----------------
 

@@ -5,16 +5,94 @@ Releases
 Release 1.1
 ===========
 
-Release 1.1 is commit 86ff91a. Run rel2 cloned that commit into an empty
+Release 1.1 is commit 7097130. Run rel3 cloned that commit into an empty
 checkout (``build/`` a link to an empty folder) and ran::
 
     make signoff SIGNOFF_ARGS=--release
 
-on eight pinned cores with eight jobs, as rel1 did. Its sign-off runs are
-bank-s11, top-s11 and eco-s6.
+on eight pinned cores with eight jobs, as rel1 and rel2 did. Its sign-off runs
+are bank-s12, top-s14 and eco-s8. The first release run of this release, rel2
+on commit 86ff91a, failed the own clock script; it is recorded below, with the
+runs that led from it to rel3.
 
-Verdicts
---------
+Verdicts of rel3
+----------------
+
+===================== ========================================================
+configuration         verdict (last line of the sign-off run)
+===================== ========================================================
+``vds_bank``          bank-s12: SIGNOFF PASS vds_bank: 29 passed; not
+                      applicable: frozen, antenna, rebuilt, levels, faults
+``manisa_vds``        top-s14: SIGNOFF PASS manisa_vds: 31 passed; not
+                      applicable: frozen, antenna, rebuilt
+``manisa_vds_eco``    eco-s8: SIGNOFF PASS manisa_vds_eco: 31 passed; not
+                      applicable: antenna, rebuilt, faults
+===================== ========================================================
+
+The top's faults check caught both faults (the map write delay and the
+repeated drain start). The record check passed at every level against
+``runs/signoff.csv`` of commit 7097130. ``make signoff`` ended with
+``make signoff: every level signed off and every own check passed``.
+
+Steps of rel3
+-------------
+
+``build/signoff_steps.txt`` of rel3 (wall time, largest process's memory):
+
+============== ====== ======= =======
+step           result time    memory
+============== ====== ======= =======
+bank-layout    pass      81 s  0.9 GB
+bank-signoff   pass     641 s  4.2 GB
+bank-own       pass     168 s  0.6 GB
+top-layout     pass     306 s  1.8 GB
+top-signoff    pass    2024 s 10.6 GB
+top-own        pass     892 s  2.0 GB
+eco-layout     pass     170 s  1.7 GB
+eco-except     pass       0 s  0.0 GB
+eco-signoff    pass    1982 s 13.2 GB
+eco-own        pass     819 s  2.0 GB
+eco-equiv      pass      27 s  0.6 GB
+handoff        pass     220 s  1.3 GB
+============== ====== ======= =======
+
+Whole run: 122 minutes, at most 24.3 GB in use.
+
+Before and after
+----------------
+
+Release 1.0 figures are from rel1, release 1.1 figures from rel3, and the
+middle column from the first release run of release 1.1.
+
+=============================== ================== ================== ==================
+figure                          release 1.0 (rel1) rel2               release 1.1 (rel3)
+=============================== ================== ================== ==================
+bank setup SS, hold FF          +38.8, +10.6 ps    +56.0, +10.5 ps    +56.0, +10.5 ps
+base setup SS, hold FF          +116.6, +5.5 ps    +104.0, +8.3 ps    +112.0, +8.1 ps
+ECO setup SS, hold FF           +133.4, +4.9 ps    +43.1, +8.3 ps     +41.0, +8.1 ps
+ECO hold FF on out_valid        +4.9 ps            +65.1 ps           +43.3 ps
+ECO cells changed               301 (2 removed,    259 (259 moved)    262 (3 removed,
+                                269 resized, 271                      259 moved)
+                                moved)
+flat clock insertion, SS        564.1 ps           639.1 ps (missed)  537.7 ps
+flat clock skew                 55.6 ps            87.2 ps            47.9 ps
+flat timing, top, worst         +38.8 / +5.5 ps    +56.0 / +8.3 ps    +56.0 / +8.1 ps
+SLVT share bank, base, ECO      0.32, 0.74, 1.60%  0.13, 1.35, 1.35%  0.13, 0.71, 0.71%
+placed cells bank, top          18,028, 27,466     17,992, 30,527     17,992, 28,713
+top wire length                                    742,788 um         612,681 um
+power, workload at TT           167.3 mW           167.5 mW           167.5 mW
+map latency (P1)                not measured       12 cycles          12 cycles
+faults of the project           none               2, both caught     2, both caught
+bank mutants (with bank bench)  90.0 and 90.0%     90.0 and 90.0%     90.0 and 90.0%
+                                                   (93.3 and 95.0%)   (93.3 and 95.0%)
+=============================== ================== ================== ==================
+
+First release run, rel2
+-----------------------
+
+Run rel2 cloned commit 86ff91a the same way. Its sign-off runs are bank-s11,
+top-s11 and eco-s6.
+
 
 ===================== ========================================================
 configuration         verdict (last line of the sign-off run)
@@ -34,63 +112,32 @@ repeated drain start). The record check passed at every level against
 script failed, at both tops, with 639.1 ps of flat insertion at SS with the
 late derate against the specification's 590 ps (latest sink
 ``u_column1.u_upper_reg.q[242]``, earliest ``u_bank0/u_feat0.u_ram/clk`` at
-551.9 ps, skew 87.2 ps). signoff/pending lists it. The cause is not settled:
-the top's clock reads some 60 ps later than in release 1.0, and one stage of
-the drain column register's gated subtree in the north band takes 87 ps on a
-long wire.
-
-Steps
------
+551.9 ps, skew 87.2 ps). signoff/pending listed it until the top was laid
+out again (runs top-s12 and top-s13 below; the causes are in the top back-end
+record, Trunk and drain columns).
 
 ``build/signoff_steps.txt`` of rel2 (wall time, largest process's memory):
 
-============== ====== ======= ======
+============== ====== ======= =======
 step           result time    memory
-============== ====== ======= ======
-bank-layout    pass     69 s  0.9 GB
-bank-signoff   pass    582 s  4.2 GB
-bank-own       pass    143 s  0.6 GB
-top-layout     pass    306 s  2.1 GB
-top-signoff    pass   1711 s 14.2 GB
+============== ====== ======= =======
+bank-layout    pass      69 s  0.9 GB
+bank-signoff   pass     582 s  4.2 GB
+bank-own       pass     143 s  0.6 GB
+top-layout     pass     306 s  2.1 GB
+top-signoff    pass    1711 s 14.2 GB
 top-own        FAIL
-eco-layout     pass    149 s  1.8 GB
-eco-except     pass      0 s  0.0 GB
-eco-signoff    pass   1734 s 13.9 GB
+eco-layout     pass     149 s  1.8 GB
+eco-except     pass       0 s  0.0 GB
+eco-signoff    pass    1734 s 13.9 GB
 eco-own        FAIL
-eco-equiv      pass     24 s  0.7 GB
-handoff        pass    224 s  1.3 GB
-============== ====== ======= ======
+eco-equiv      pass      24 s  0.7 GB
+handoff        pass     224 s  1.3 GB
+============== ====== ======= =======
 
 Whole run: 107 minutes, at most 23.6 GB in use. The step table records no
 time for a failed own step, because the timing file then opens with the exit
 status line.
-
-Before and after
-----------------
-
-Release 1.0 figures are from rel1, release 1.1 figures from rel2.
-
-=============================== ======================== ========================
-figure                          release 1.0 (rel1)       release 1.1 (rel2)
-=============================== ======================== ========================
-bank setup SS, hold FF          +38.8, +10.6 ps          +56.0, +10.5 ps
-base setup SS, hold FF          +116.6, +5.5 ps          +104.0, +8.3 ps
-ECO setup SS, hold FF           +133.4, +4.9 ps          +43.1, +8.3 ps
-ECO hold FF on out_valid        +4.9 ps                  +65.1 ps
-ECO edit's view of out_valid    +114.4 ps                above +76 ps
-ECO cells changed               301 (2 removed, 269      259 (259 moved)
-                                resized, 271 moved)
-flat clock insertion, SS        564.1 ps                 639.1 ps (missed, 590)
-flat clock skew                 55.6 ps                  87.2 ps
-flat timing, top, worst         +38.8 / +5.5 ps          +56.0 / +8.3 ps
-SLVT share bank, base, ECO      0.32, 0.74, 1.60%        0.13, 1.35, 1.35%
-placed cells bank, top          18,028, 27,466           17,992, 30,527
-power, workload at TT           167.3 mW                 167.5 mW
-map latency (P1)                not measured             12 cycles
-faults of the project           none                     2, both caught
-bank mutants (with bank bench)  90.0 and 90.0%           90.0 and 90.0% (93.3
-                                                         and 95.0%)
-=============================== ======================== ========================
 
 Runs of release 1.1
 -------------------
@@ -136,6 +183,29 @@ top-s10, eco-s5
   check passed. Setup at SS +104.0 ps (base) and +43.1 ps (ECO), hold at FF
   +8.3 ps, power 167.5 mW.
 
+After rel2 the top was laid out again: the bank clock trunk's buffers FIRM
+at their stops and the drain column registers held in the north band
+(commit 1b5a10b), then 15 ps of hold kept on the inputs timed on clk
+(commit 1556266). The bank did not change, so bank-s10's record stands.
+
+top-s12
+  The top's whole record run on the layout of 1b5a10b: 29 checks pass and
+  levels fails in the working folder only, on the bank report of bank-s10.
+  The own clock script reads 488.8 to 537.1 ps, but the own flat timing
+  fails at FF with -0.3 ps of hold from ``scan_in[55]`` to
+  ``u_rob.done[18]/SI`` (sign-off +9.4 ps): the top's registers now take the
+  clock about 14 ps after the banks' on average, and the flat timing refers
+  the port budgets to the mean of all registers.
+
+top-s13, eco-s7
+  Whole record runs on the layouts of 1556266: 29 checks pass at each, levels
+  as in top-s12. Setup at SS +112.0 ps (base) and +41.0 ps (ECO), hold at FF
+  +8.1 ps, power 167.5 mW. Every own script passes at both tops (clock 489.8
+  to 537.7 ps, skew 47.9 ps; flat hold +8.1 ps at FF). The ECO took out the
+  three hold buffers that the input margin had put behind ``m_feat_tready``
+  and moved the 259 port buffers; ``u_feat_out.out_valid`` reads +43.3 ps of
+  hold at FF.
+
 Release 1.0
 ===========
 
@@ -177,18 +247,18 @@ Steps
 ============== ====== ======= ======
 step           result time    memory
 ============== ====== ======= ======
-bank-layout    pass     67 s  0.9 GB
-bank-signoff   pass    471 s  4.4 GB
-bank-own       pass    114 s  0.6 GB
-top-layout     pass    198 s  1.9 GB
-top-signoff    pass   1490 s 15.2 GB
-top-own        pass    670 s  2.0 GB
-eco-layout     pass    152 s  1.7 GB
-eco-except     pass      0 s  0.0 GB
-eco-signoff    pass   1905 s 14.2 GB
-eco-own        pass    889 s  2.0 GB
-eco-equiv      pass     35 s  0.6 GB
-handoff        pass    278 s  1.3 GB
+bank-layout    pass      67 s  0.9 GB
+bank-signoff   pass     471 s  4.4 GB
+bank-own       pass     114 s  0.6 GB
+top-layout     pass     198 s  1.9 GB
+top-signoff    pass    1490 s 15.2 GB
+top-own        pass     670 s  2.0 GB
+eco-layout     pass     152 s  1.7 GB
+eco-except     pass       0 s  0.0 GB
+eco-signoff    pass    1905 s 14.2 GB
+eco-own        pass     889 s  2.0 GB
+eco-equiv      pass      35 s  0.6 GB
+handoff        pass     278 s  1.3 GB
 ============== ====== ======= ======
 
 Whole run: 104 minutes, at most 22.4 GB of the machine's memory in use
@@ -202,7 +272,7 @@ Own scripts
 check                         bank                     top, base                top, ECO
 ============================= ======================== ======================== ========================
 scan shift, every chain       12 chains, 4,755 flops,  64 chains, 27,955 flops, 64 chains, 27,955 flops,
-                              0 mismatches             longest 588, 0 mismatches longest 588, 0 mismatches
+                              0 mismatches             longest 588; no mismatch longest 588; no mismatch
 clock, SS derated             262.1 to 282.6 ps,       508.5 to 564.1 ps flat,  508.5 to 564.1 ps flat,
                               skew 20.5 ps             skew 55.6 ps             skew 55.6 ps
 flat timing, worst of func    setup +38.8 ps,          setup +38.8 ps,          setup +38.8 ps,

@@ -365,6 +365,17 @@ their slacks are estimates. Cell counts leave out taps, end caps and fill.
      - 28,710 placed
      - 5,407 um2
      - `ECO runs`_
+   * - rel3
+     - both, both revisions
+     - release 1.1 from a clean checkout of 7097130: bank-s12, top-s14 and eco-s8 SIGNOFF PASS with --release; every own script passes (clock 489.8 to 537.7 ps, skew 47.9 ps); ECO equivalence and hand-off pass (122 min, 24.3 GB)
+     - +56.0 bank, +112.0 base, +41.0 ECO
+     - 0
+     - +10.5 bank, +8.1 base and ECO (FF)
+     - 0
+     - 0
+     - 17,992, 28,713 and 28,710 placed
+     - 
+     - `Releases`_
 
 .. _Bank placement: bank_placement.rst
 .. _Top placement: top_placement.rst

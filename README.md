@@ -13,18 +13,26 @@ routed base that moves the feature stream to the east edge for the next chip flo
 
 ## Release 1.1
 
-**Release 1.1 passes sign-off at every level but misses one target of the specification, so it is not signed off in full.** It is commit 86ff91a. One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that
-commit (run rel2, 107 minutes, at most 23.6 GB in use) rebuilt every level of both revisions to GDS and gave
-SIGNOFF PASS with `--release` for `vds_bank` (bank-s11, 29 checks), the base top `manisa_vds` (top-s11, 31 checks, the two faults included) and the ECO top `manisa_vds_eco` (eco-s6, 31 checks). Its record check compared the figures with `runs/signoff.csv` as record runs bank-s10, top-s10 and
-eco-s5 wrote it on the same layouts. Every own script passed but the clock script at both tops (insertion 639.1 ps against 590 ps), eqcheck proved the ECO's routed netlist equivalent, and the hand-off views of both revisions were built and checked. signoff/pending lists that miss. Later commits change only records
-and documents. Release 1.0 (commit ab84c7a, run rel1) is recorded in [runs/release.rst](runs/release.rst).
+**Release 1.1 is signed off: every level of both revisions passes sign-off with `--release` and every own
+script passes.** It is commit 7097130. One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that
+commit (run rel3, 122 minutes, at most 24.3 GB in use) rebuilt every level of both revisions to GDS and
+gave SIGNOFF PASS with `--release` for `vds_bank` (bank-s12, 29 checks), the base top `manisa_vds` (top-s14, 31
+checks, the two faults included) and the ECO top `manisa_vds_eco` (eco-s8, 31 checks). Its record check
+compared the figures with `runs/signoff.csv` as record runs bank-s10, top-s13 and eco-s7 wrote it on the same
+layouts. Every own script passed, eqcheck proved the ECO's routed netlist equivalent, and the hand-off views of
+both revisions were built and checked. Later commits change only records and documents.
+
+The first release run of release 1.1 (rel2, commit 86ff91a) passed sign-off at every level but failed the own
+clock script: 639.1 ps of flat insertion at SS against 590 ps. The top was laid out again for it (below), and
+rel3 reads 489.8 to 537.7 ps. Release 1.0 (commit ab84c7a, run rel1) and rel2 are recorded in
+[runs/release.rst](runs/release.rst).
 
 Closed in release 1.1:
 
 - The map latency is measured. The testbench pairs every accepted child with its write at the map macros'
   write port and fails a first-probe, uncontended child over 14 cycles. The longest such child takes 12 cycles
   (205 children counted over the ten runs, run lat-2), and a fault that adds three cycles to the map write
-  path fails the bench (run flt-1, and rel2's faults check).
+  path fails the bench (run flt-1, and the faults check of every release run).
 - The bank's request and drain interface now states that a request during a drain is allowed and that
   `drn_start` is not while the bank holds work. A bank testbench drives the allowed case and catches two of the
   bank's five surviving mutants. The top asserts the forbidden case at every bank's pins, and a fault that holds
@@ -32,23 +40,20 @@ Closed in release 1.1:
 - The layout stages and the ECO time every port budget as sign-off does: the SRAM views carry the macro mark,
   and late budgets refer to the slow corner's own register, early ones to the fast corner's. The ECO's 110 ps
   gap on `u_feat_out.out_valid` came from a stale wire on the moved ready port, which the edit now estimates
-  afresh. Sign-off reads that end at +65.1 ps at FF, over the repair's 10 ps aim. The correlation of every
-  port group is in [runs/layout_correlation.rst](runs/layout_correlation.rst).
+  afresh. Sign-off reads that end at +43.3 ps at FF (aim 10 ps). The correlation of every port group is in
+  [runs/layout_correlation.rst](runs/layout_correlation.rst).
+- Clock insertion, missed in rel2. Legalisation had pushed two buffers of the bank clock trunk 37 and 22 um
+  off their stops, and the placer had drawn 344 of the 1,028 drain column registers out of the north band, so
+  that a column gate's subtree reached down to the bank channel. The trunk buffers now stand FIRM on free sites
+  at their stops, and the column registers in regions of the band's upper rows above their banks. Flat
+  insertion at SS is 489.8 to 537.7 ps, skew 47.9 ps (rel2: 551.9 to 639.1 ps, 87.2 ps).
+- The faster trunk left the top's own registers about 14 ps after the banks' on average, which the own flat
+  timing read as -0.3 ps of hold at a scan input (top-s12), while sign-off, which refers port budgets to the
+  top's own registers, passed. The repairs now keep 15 ps of hold on the inputs timed on clk; flat hold at FF
+  is +8.1 ps.
 
-Open:
+Open: none of the specification's targets. Not misses of a limit:
 
-- **A miss of the specification: clock insertion.** The own clock script reads the flat clock at SS with the
-  late derate up to 639.1 ps at the base top, against 590 ps (release 1.0: 564.1 ps), and skew 87.2 ps, within
-  100. The latest sink is the drain column register `u_column1.u_upper_reg`, behind its clock gate in the north
-  band, where one stage of its subtree takes 87 ps on a long wire (571.6 ps without derate in the layout's final
-  stage). The layout changes of this release moved the top's clock some 60 ps later; the cause is not settled.
-  The item stands in signoff/pending. The ECO freezes the clock tree and reads the same.
-
-Not misses of a limit:
-
-- The ECO's worst setup at SS is +43.1 ps (release 1.0: +133.4 ps). The edit of release 1.0 resized 269
-  cells against the stale wire; this one resizes none, and the worst end is a child-stream output at the ECO's
-  555 ps budget.
 - Surviving mutants are misses of the bench, each with its reason in [runs/mutants.rst](runs/mutants.rst): at
   the bank 2 of 30 and 1 of 20 control mutants with the bank testbench (the reduce match, the replay select and
   the feature write enable during a drain, each needing a `drn_start` that the interface forbids), and at the
@@ -58,10 +63,13 @@ Not misses of a limit:
 - The drain start assertion does not see a request that the bank took one cycle before `drn_start`.
 - Sign-off's timer reads output ports that refer to a register up to 36 ps better than the layout tool does,
   because it takes the register's arrival on the side of the data (correlation record). The layout's view is
-  the pessimistic one.
+  the pessimistic one. On the rebuilt top the feature group's hold differs by 19.3 ps, also on sign-off's
+  side, and was not split into its parts.
+- The top's registers are balanced to the bank view's longest clock path, not to the banks' mean; the 15 ps
+  input margin stands in for that gap at the ports, and the own flat timing is the check that sees it.
 - DRC is judged on the windows that sign-off draws. Figures that rest on the SRAMs' typical-only views are
   estimates: SRAM paths, power and IR drop.
-- The placed count of all levels (102,495) is 92.3% of the plan's 111,000, with `LANES` = 16; the counts
+- The placed count of all levels (100,681) is 90.7% of the plan's 111,000, with `LANES` = 16; the counts
   are reported as they come.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
@@ -71,28 +79,28 @@ the hand-off views are described in [doc/integration.rst](doc/integration.rst), 
 
 ## Targets and measured results
 
-Every figure below comes from the release run rel2 on commit 86ff91a (record in
-[runs/release.rst](runs/release.rst)). Its sign-off runs are bank-s11 (`vds_bank`), top-s11 (`manisa_vds`,
-base) and eco-s6 (`manisa_vds_eco`, ECO); the own scripts ran on the same layouts. The ECO freezes the banks,
+Every figure below comes from the release run rel3 on commit 7097130 (record in
+[runs/release.rst](runs/release.rst)). Its sign-off runs are bank-s12 (`vds_bank`), top-s14 (`manisa_vds`,
+base) and eco-s8 (`manisa_vds_eco`, ECO); the own scripts ran on the same layouts. The ECO freezes the banks,
 so the bank column serves both revisions. Sign-off reads extracted parasitics at SS, TT and FF with 5% OCV. The
 SRAMs have typical-only views with a 10% derate, so figures that rest on them (SRAM paths, power, IR drop) are
 estimates.
 
-| target (the specification's) | limit | bank (bank-s11) | top, base (top-s11) | top, ECO (eco-s6) |
+| target (the specification's) | limit | bank (bank-s12) | top, base (top-s14) | top, ECO (eco-s8) |
 |---|---|---|---|---|
-| setup, func, SS 0.63 V 100 C, 30 ps uncertainty | slack >= 0 | +56.0 ps | +104.0 ps | +43.1 ps (`s_child_tready`) |
-| setup, func, TT and FF | slack >= 0 | +284.4 and +360.8 ps | +235.8 and +290.4 ps | +162.1 and +227.9 ps |
-| setup, shift (10 ns), SS and FF | slack >= 0 | +5,647 and +5,815 ps | +461.8 and +732.3 ps | +462.9 and +732.3 ps |
-| hold, 10 ps uncertainty, func and shift, SS | slack >= 0 | +33.6 ps | +28.6 ps | +28.6 ps |
-| hold, func and shift, FF | slack >= 0 | +10.5 ps | +8.3 ps | +8.3 ps (`u_feat_out.out_valid` +65.1 ps) |
-| flat timing across the hierarchy, both modes, SS and FF (own script) | slack >= 0 | setup +56.0 ps, hold +8.9 ps (worst of four) | setup +56.0 ps, hold +8.3 ps (worst of four) | setup +36.3 ps, hold +8.3 ps (worst of four) |
+| setup, func, SS 0.63 V 100 C, 30 ps uncertainty | slack >= 0 | +56.0 ps | +112.0 ps | +41.0 ps (`m_feat_tready` to `u_feat_out.out_last`) |
+| setup, func, TT and FF | slack >= 0 | +284.4 and +360.8 ps | +240.2 and +293.7 ps | +185.4 and +264.4 ps |
+| setup, shift (10 ns), SS and FF | slack >= 0 | +5,647 and +5,815 ps | +280.8 and +613.8 ps | +280.8 and +613.8 ps |
+| hold, 10 ps uncertainty, func and shift, SS | slack >= 0 | +33.6 ps | +27.6 ps | +27.6 ps |
+| hold, func and shift, FF | slack >= 0 | +10.5 ps | +8.1 ps | +8.1 ps (`u_feat_out.out_valid` +43.3 ps) |
+| flat timing across the hierarchy, both modes, SS and FF (own script) | slack >= 0 | setup +56.0 ps, hold +8.9 ps (worst of four) | setup +56.0 ps, hold +8.1 ps (worst of four) | setup +50.7 ps, hold +8.1 ps (worst of four) |
 | child stream in, west edge | base 445 ps, ECO 555 ps | | met at 445 ps | met at 555 ps |
 | feature stream out and `m_feat_tready` in | base 445 ps north, ECO 580 ps east | | met at 445 ps, north edge | met at 580 ps, east edge |
 | coordinate and map stream, south edge | 500 ps | | met | met |
 | APB, south edge | 4 ns of 10 ns | | met | met |
-| clock insertion, corner to any flop or macro, SS, derated (own script) | 590 ps | 283.1 ps alone | **639.1 ps flat, missed** (latest `u_column1.u_upper_reg`) | **639.1 ps flat, missed** (same sink, tree frozen) |
-| clock skew over every flop and macro of all levels (own script) | 100 ps | 20.0 ps alone | 87.2 ps flat, 27,868 clock pins | 87.2 ps flat, 27,868 clock pins |
-| SLVT share at each level (own script) | 25% | 0.13% | 1.35% | 1.35% |
+| clock insertion, corner to any flop or macro, SS, derated (own script) | 590 ps | 283.1 ps alone | 537.7 ps flat (earliest 489.8 ps) | 537.7 ps flat (tree frozen) |
+| clock skew over every flop and macro of all levels (own script) | 100 ps | 20.0 ps alone | 47.9 ps flat, 27,868 clock pins | 47.9 ps flat, 27,868 clock pins |
+| SLVT share at each level (own script) | 25% | 0.13% | 0.71% | 0.71% |
 | top outline 4:3 | aspect 1.327 to 1.340 | | 425.682 x 319.140 um, 1.3338 | same (frozen) |
 | channels between partitions | 12 um | | 11.928 and 11.952 um | same (frozen) |
 | partition starting utilisation | 53% | 52.92%, 160.488 x 134.460 um | | |
@@ -100,13 +108,13 @@ estimates.
 | routing layers | bank M1 to M6, top M1 to M7, M8 and M9 power | no signal above M6 | no signal above M7 | no signal above M7 |
 | static IR drop, 3% per rail, shared | bank 1.0%, top 2.0% | 0.65% | 1.84% | 1.84% |
 | DRC (sampled windows, as sign-off draws them) and LVS | no marker | pass | pass (276 of 1,376 windows) | pass |
-| ECO cells added, removed or moved at the top (own script) | 1,500 | | | 259 changed: 0 added, 0 removed, 0 resized, 259 moved; no new flop |
+| ECO cells added, removed or moved at the top (own script) | 1,500 | | | 262 changed: 0 added, 3 removed, 0 resized, 259 moved; no new flop |
 | ECO feature pins: east edge, on tracks, in order (own script) | all | | 259 on the north edge | 259 on the east edge, y 286.572 to 311.340 um, 0 off track, 0 out of order |
-| ECO frozen banks, clock tree, outline and other pins | unchanged | | | pass (sign-off frozen check, 259 listed exceptions, 0 other changes) |
+| ECO frozen banks, clock tree, outline and other pins | unchanged | | | pass (sign-off frozen check, 262 listed exceptions, 0 other changes) |
 | ECO netlist equal to the RTL (eqcheck) | equivalent | | | EQUIVALENT (eqcheck, exit 0); sign-off equiv pass |
 | throughput, children accepted per cycle | 97% | | 100.0% (bench, test=workload) | 100.0% |
-| map write, first-probe uncontended child in to map write (bench) | 14 cycles | | 12 cycles (205 children counted in ten runs, lat-2; goal met in top-s11) | same RTL |
-| cells against the estimates (24,000 a bank, 15,000 top's own, about 111,000 placed) | 48,000 and 30,000 | 13,720 synthesized, 17,992 placed | 20,395 synthesized, 30,527 placed; 102,495 placed at all levels | 20,395 synthesized, 30,527 placed |
+| map write, first-probe uncontended child in to map write (bench) | 14 cycles | | 12 cycles (205 children counted in ten runs, lat-2; goal met in top-s14) | same RTL |
+| cells against the estimates (24,000 a bank, 15,000 top's own, about 111,000 placed) | 48,000 and 30,000 | 13,720 synthesized, 17,992 placed | 20,395 synthesized, 28,713 placed; 100,681 placed at all levels | 20,395 synthesized, 28,710 placed |
 | scan shift through every chain (own script) | no mismatch | 12 chains, 4,755 flops | 64 chains, 27,955 flops, longest 588 | 64 chains, 27,955 flops, longest 588 |
 | four-state reset run, no unknown control output (own script) | none | | 0 unknown of 1,472 samples | same RTL |
 | total power, workload at TT | | 35.3 mW | 167.5 mW | 167.5 mW |
@@ -122,7 +130,7 @@ the GDS, Verilator and Python 3 run the bench and the own scripts, and `make mod
 
 | command | what it does |
 |---|---|
-| `make signoff` | every level of both revisions rebuilt from a clean checkout to GDS, signed off, checked by the own scripts, the ECO proved equal to the RTL, and the hand-off views of both revisions built and checked; `SIGNOFF_ARGS=--release` for a release (about 107 minutes and 24 GB, run rel2) |
+| `make signoff` | every level of both revisions rebuilt from a clean checkout to GDS, signed off, checked by the own scripts, the ECO proved equal to the RTL, and the hand-off views of both revisions built and checked; `SIGNOFF_ARGS=--release` for a release (about 122 minutes and 24 GB, run rel3) |
 | `make check` | the landing checks that CI runs: model self-test, cases up to date, bench and mutants, both levels through detailed placement, equivalence, floorplan check, early sign-off |
 | `make bank-dpl`, `make top-dpl` | one level through detailed placement (other stages: synth, floorplan, pdn, scan, gpl, timing, picture, views) |
 | `make eco`, `make eco-own`, `make eco-equiv` | the ECO revision on the routed base top, its own checks, and its equivalence proof |
