@@ -91,6 +91,7 @@
   "flow": {
     "config": "tools/flow.mk",
     "sdc": [
+      "constraints/clk_900mhz.sdc",
       "constraints/manisa_vds_func.sdc"
     ]
   },

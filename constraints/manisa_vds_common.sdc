@@ -16,9 +16,9 @@ set_load 10 [all_outputs]
 # clk and pclk are asynchronous. Configuration, status and toggle flags cross only through two-flop synchronisers
 # or as data held until the synchronised toggle selects it, so hold across the boundary is meaningless and setup
 # is replaced by a bound of one core period, which keeps every bit of a held word settled before it is sampled.
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 1111
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $core_period
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 1111
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $core_period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # RESETS
@@ -32,7 +32,7 @@ set_input_delay {*}[port_reference clk max] -max 0 [get_ports rst_n]
 set_input_delay {*}[port_reference clk min] -min 0 [get_ports rst_n]
 set_input_delay {*}[port_reference pclk max] -max 0 [get_ports presetn]
 set_input_delay {*}[port_reference pclk min] -min 0 [get_ports presetn]
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1111
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports presetn] 10000
 set_false_path -hold -from [get_ports presetn]

@@ -1,6 +1,6 @@
 # CLOCKS
 # No uncertainty: the chip adds its own to every path through the block's ports
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
 # TEST CONTROL

@@ -1,5 +1,5 @@
 # CLOCK
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -18,7 +18,8 @@ set_load 10 [all_outputs]
 # (90), then the four-way request fan-out or the drain row's 150 um over the northern bank (100); the 12 um
 # channel adds next to nothing. The bank side takes at most 140 ps: an output flop's clock to QN, inverter and
 # port buffer (an input needs 40). Of 1081 ps (1111 less uncertainty) 751 ps are spare and are split evenly,
-# so 190 + 375 = 565 ps stand outside the bank on every port, the scan ports included.
+# so 190 + 375 = 565 ps stand outside the bank on every port, the scan ports included. The 1 GHz grade keeps
+# the 565 ps, which leave the bank 405 ps against the 140 ps that it needs.
 source /opt/signoff/sdc.tcl
 source [file join [file dirname [info script]] port_reference.tcl]
 set core_late [port_reference clk max]

@@ -1,6 +1,6 @@
 # CLOCK
 # No uncertainty: the top adds its own to every path through the bank's ports
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 
 # DERATES
 # Kept, because the top does not derate the setup and hold arcs of the views again

@@ -78,6 +78,7 @@
   "flow": {
     "config": "tools/flow.mk",
     "sdc": [
+      "constraints/clk_900mhz.sdc",
       "constraints/vds_bank_func.sdc"
     ]
   },

@@ -22,7 +22,9 @@ if {[info exists ::env(INPUT_DB)]} {
 }
 
 # CONSTRAINTS AND WIRES
-read_sdc $::env(SDC_FILE)
+foreach sdc $::env(SDC_FILE) {
+  read_sdc $sdc
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 

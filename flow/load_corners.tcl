@@ -20,7 +20,9 @@ read_db $::env(INPUT_DB)
 # mode holds it at 0 and would hide the hold checks of the chains. It then takes the budget of the other
 # channel inputs.
 proc read_constraints {} {
-  read_sdc $::env(SDC_FILE)
+  foreach sdc $::env(SDC_FILE) {
+    read_sdc $sdc
+  }
   unset_case_analysis [get_ports scan_en]
   set_input_delay {*}[port_reference clk max] -max 565 [get_ports scan_en]
   set_input_delay {*}[port_reference clk min] -min 0 [get_ports scan_en]

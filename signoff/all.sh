@@ -1,13 +1,20 @@
 #!/usr/bin/env bash
-# Rebuilds every level of both revisions to GDS, runs the sign-off command on each and the own checks of
-# each, proves the ECO netlist equal to the RTL, builds the hand-off views of both revisions, and fails when
-# any of them fails. Each step's wall time and its largest process's memory go to build/signoff_steps.txt,
-# and the machine's peak memory in use over the whole run to its last line.
+# Rebuilds every level of both revisions to GDS once, signs each layout off at both grades (900 MHz and
+# 1 GHz), runs the own checks of each, proves the ECO netlist equal to the RTL, builds the hand-off views of
+# both revisions, and fails when any of them fails. Each step's wall time and its largest process's memory
+# go to build/signoff_steps.txt, and the machine's peak memory in use over the whole run to its last line.
+#
+# Two sign-offs of a level run side by side on four cores each, one for each grade, while the layout and own
+# checks of the other levels take the remaining cores. Two top sign-offs took about 11 GB each (rel3), the
+# ECO's 13 GB, so no more than two tops run at once.
 set -u
 
 SIGNOFF_ARGS=${SIGNOFF_ARGS:-}
-SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
-SIGNOFF_CPUS=${SIGNOFF_CPUS:-0-7}
+SIGNOFF_JOBS=${SIGNOFF_JOBS:-4}
+GRADE_CPUS_900mhz=${GRADE_CPUS_900mhz:-0-3}
+GRADE_CPUS_1ghz=${GRADE_CPUS_1ghz:-4-7}
+# Layout and own checks
+OTHER_CPUS=${OTHER_CPUS:-8-11}
 MAKE=${MAKE:-make}
 STEPS=build/signoff_steps.txt
 mkdir -p build/signoff
@@ -20,7 +27,6 @@ sampler_log=build/signoff_memory.txt
 sampler=$!
 trap 'kill $sampler 2>/dev/null' EXIT
 
-failed=""
 start_all=$(date +%s)
 
 # $1 step name, rest the command; the step's output goes to build/signoff/STEP.log
@@ -33,64 +39,87 @@ step() {
   read -r seconds kilobytes < build/signoff/$name.time || { seconds=0; kilobytes=0; }
   printf '%-14s %s %8.0f s %6.1f GB\n' "$name" "$([ $status -eq 0 ] && echo pass || echo FAIL)" \
     "$seconds" "$(echo "$kilobytes / 1048576" | bc -l)" | tee -a "$STEPS"
-  [ $status -eq 0 ] || failed="$failed $name"
   return $status
 }
 
-# $1 step name, $2 configuration: passes only on SIGNOFF PASS, since SIGNOFF OPEN also exits 0
+# $1 step name, $2 configuration, $3 cores: passes only on SIGNOFF PASS, since SIGNOFF OPEN also exits 0. The
+# verdict is added to the steps file, which decides the run's result at the end.
 signoff_level() {
-  local name=$1 config=$2 design
+  local name=$1 config=$2 cpus=$3 design
   design=$(basename "$config" .toml)
-  step "$name" taskset -c "$SIGNOFF_CPUS" signoff run "$config" -j "$SIGNOFF_JOBS" $SIGNOFF_ARGS \
-    --out "build/signoff/$design"
+  step "$name" taskset -c "$cpus" signoff run "$config" -j "$SIGNOFF_JOBS" $SIGNOFF_ARGS --out "build/signoff/$design"
   local verdict
   verdict=$(grep -a '^SIGNOFF ' "build/signoff/$name.log" | tail -1)
   echo "   $design: ${verdict:-no verdict}"
   if [ "${verdict#SIGNOFF PASS }" = "$verdict" ]; then
-    case " $failed " in *" $name "*) ;; *) failed="$failed $name" ;; esac
+    printf '%-14s FAIL verdict: %s\n' "$name" "${verdict:-none}" >> "$STEPS"
     return 1
   fi
 }
 
+# $1 step prefix, $2 configuration without the grade: both grades' sign-offs side by side
+both_grades() {
+  signoff_level "$1-signoff" "signoff/$2.toml" "$GRADE_CPUS_900mhz" &
+  signoff_level "$1-signoff-1ghz" "signoff/$2_1ghz.toml" "$GRADE_CPUS_1ghz" &
+}
+
+skipped() {
+  echo "== $1: skipped, $2" | tee -a "$STEPS"
+  printf '%-14s FAIL skipped\n' "$1" >> "$STEPS"
+}
+
+export OWN_CPUS=$OTHER_CPUS CPUS=$OTHER_CPUS ECO_CPUS=$OTHER_CPUS
+
 # BANK
-if step bank-layout $MAKE --no-print-directory bank-gds bank-views; then
-  signoff_level bank-signoff signoff/vds_bank.toml
-  step bank-own $MAKE --no-print-directory own-bank
+# The top's levels check reads the bank's runs of both grades, so they end before the top's sign-offs start.
+# Each level's own checks read the files of its sign-off run, so they follow it.
+bank_built=0
+top_built=0
+eco_built=0
+step bank-layout $MAKE --no-print-directory bank-gds bank-views && bank_built=1
+if [ $bank_built = 1 ]; then
+  both_grades bank vds_bank
+  if step top-layout $MAKE --no-print-directory top-gds top-final-picture; then
+    top_built=1
+    # The ECO edits the routed base top. Its edit writes the [frozen] exceptions of both ECO configurations
+    # again from its change list; a rebuild must give the committed list, or sign-off would judge
+    # configurations that the repository does not hold.
+    if step eco-layout $MAKE --no-print-directory eco; then
+      eco_built=1
+      step eco-except git diff --exit-code -- signoff/manisa_vds_eco_common.toml
+    fi
+  fi
+  wait
+else
+  skipped bank "the bank was not laid out"
 fi
 
 # TOP
-top_built=0
-if step top-layout $MAKE --no-print-directory top-gds top-final-picture; then
-  top_built=1
-  signoff_level top-signoff signoff/manisa_vds.toml
-  step top-own $MAKE --no-print-directory own-top
+if [ $top_built = 1 ]; then
+  both_grades top manisa_vds
+  [ $bank_built = 1 ] && step bank-own $MAKE --no-print-directory own-bank
+  wait
+else
+  skipped top "the base top was not laid out"
 fi
 
 # ECO REVISION
-# The ECO edits the routed base top, so it runs only on a top that was laid out here. Its edit writes the
-# [frozen] exceptions of the ECO's configuration again from its change list; a rebuild must give the committed
-# list, or sign-off would judge a configuration that the repository does not hold.
-eco_built=0
-if [ $top_built = 1 ]; then
-  if step eco-layout $MAKE --no-print-directory eco; then
-    eco_built=1
-    step eco-except git diff --exit-code -- signoff/manisa_vds_eco.toml
-    signoff_level eco-signoff signoff/manisa_vds_eco.toml
-    step eco-own $MAKE --no-print-directory eco-own
-    step eco-equiv $MAKE --no-print-directory eco-equiv EQUIV_WALL=${ECO_EQUIV_WALL:-2400}
-  fi
+if [ $eco_built = 1 ]; then
+  both_grades eco manisa_vds_eco
+  [ $top_built = 1 ] && step top-own $MAKE --no-print-directory own-top
+  step eco-equiv $MAKE --no-print-directory eco-equiv EQUIV_WALL=${ECO_EQUIV_WALL:-2400} EQUIV_CPUS=12-14
+  wait
+  step eco-own $MAKE --no-print-directory eco-own
 else
-  echo "== eco: skipped, the base top was not laid out" | tee -a "$STEPS"
-  failed="$failed eco"
+  skipped eco "the ECO revision was not laid out"
 fi
 
 # HAND-OFF VIEWS
-# Both revisions' views, each checked by the hand-off's own checks
+# Both revisions' views, with Liberty and SDC for each grade, each checked by the hand-off's own checks
 if [ $eco_built = 1 ]; then
   step handoff $MAKE --no-print-directory handoff
 else
-  echo "== handoff: skipped, the ECO revision was not laid out" | tee -a "$STEPS"
-  failed="$failed handoff"
+  skipped handoff "the ECO revision was not laid out"
 fi
 
 kill $sampler 2>/dev/null
@@ -98,8 +127,9 @@ peak=$(sort -n "$sampler_log" | tail -1)
 elapsed=$(( $(date +%s) - start_all ))
 printf 'whole run: %d min, peak memory in use %.1f GB\n' $(( elapsed / 60 )) "$(echo "${peak:-0} / 1024" | bc -l)" \
   | tee -a "$STEPS"
+failed=$(awk '$2 == "FAIL" { print $1 }' "$STEPS" | sort -u | tr '\n' ' ')
 if [ -n "$failed" ]; then
-  echo "make signoff: failed:$failed" | tee -a "$STEPS"
+  echo "make signoff: failed: $failed" | tee -a "$STEPS"
   exit 1
 fi
 echo "make signoff: every level signed off and every own check passed" | tee -a "$STEPS"

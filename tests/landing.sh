@@ -44,16 +44,19 @@ bank_function() {
 step tools tools/need_tools.sh
 step model-test python3 -m unittest model/test_model.py
 step cases cases_current
+step grade-designs python3 designs/grade.py --check
 step top-function top_function
 step bank-function bank_function
 step bank-flow make bank-dpl
 step bank-equiv make bank-equiv
 step bank-floorplan make bank-check-floorplan
 step bank-early make bank-early
+step bank-early-1ghz make bank-early GRADE_CONFIG=_1ghz
 step top-flow make top-dpl
 step top-equiv make top-equiv
 step top-floorplan make top-check-floorplan
 step top-early make top-early
+step top-early-1ghz make top-early GRADE_CONFIG=_1ghz
 
 echo
 echo "failed:${failures:- none}"

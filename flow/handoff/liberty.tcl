@@ -5,7 +5,9 @@ foreach lib $::env(LIB_FILES) {
 read_db $::env(INPUT_DB)
 
 # The routed design is timed on its extracted wires through its own clock tree
-read_sdc $::env(SDC_FILE)
+foreach sdc $::env(SDC_FILE) {
+  read_sdc $sdc
+}
 read_spef $::env(INPUT_SPEF)
 set_propagated_clock [all_clocks]
 write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name $::env(DESIGN) $::env(OUTPUT_LIB)

@@ -16,7 +16,9 @@ foreach corner $::env(CORNERS) {
 # With the tree built, late budgets refer to the register whose clock arrives nearest the slow corner's mean
 # and early budgets to the fast corner's, and write_sdc names those registers' clock pins
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+foreach sdc $::env(SDC_FILE) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 write_sdc $::env(OUTPUT_SDC)
 

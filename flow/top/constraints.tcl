@@ -9,7 +9,9 @@
 # mean of the top's registers, the flat timing to the mean of all, which lies 8.6 ps earlier, and there a
 # scan input read -0.3 ps of hold where sign-off read +8.3 ps.
 proc read_constraints {{hold_margin 0}} {
-  read_sdc $::env(SDC_FILE)
+  foreach sdc $::env(SDC_FILE) {
+    read_sdc $sdc
+  }
   unset_case_analysis [get_ports scan_en]
   set_input_delay {*}[port_reference clk max] -max 0 [get_ports scan_en]
   set_input_delay {*}[port_reference clk min] -min 0 [get_ports scan_en]

@@ -1,8 +1,10 @@
 source [file join [file dirname [info script]] load_flat.tcl]
 
 # CLOCKS
-# The committed functional constraints give the clock, the port's driver and the derates
+# The committed functional constraints give the clock, the port's driver and the derates. Insertion and skew
+# do not depend on the period, so this one run serves both grades.
 set ::clock_tree_built 1
+read_sdc constraints/clk_900mhz.sdc
 read_sdc constraints/${design}_func.sdc
 set_propagated_clock [all_clocks]
 

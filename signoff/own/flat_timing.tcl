@@ -2,7 +2,11 @@ source [file join [file dirname [info script]] load_flat.tcl]
 set mode $::env(MODE)
 
 # CONSTRAINTS
+# The grade's period file comes first. Reports and figures of the 1 GHz grade carry its name.
+set grade $::env(GRADE)
+set tag [expr {$grade eq "900mhz" ? "" : "_$grade"}]
 set ::clock_tree_built 1
+read_sdc constraints/clk_${grade}.sdc
 read_sdc constraints/${design}_${mode}.sdc
 set_propagated_clock [all_clocks]
 
@@ -41,7 +45,7 @@ if {$design eq "manisa_vds"} {
 }
 
 # SLACK
-set report build/own/flat_timing/$::env(LEVEL)_${mode}_${corner}.rpt
+set report build/own/flat_timing/$::env(LEVEL)_${mode}_${corner}${tag}.rpt
 file mkdir [file dirname $report]
 report_checks -path_delay max -digits 1 > $report
 report_checks -path_delay min -digits 1 >> $report
@@ -70,7 +74,7 @@ dict for {name slack} $figures {
     set passed 0
     continue
   }
-  puts [format "FIGURE %s_slack_%s_%s_ps %.1f" $name $mode $corner $slack]
+  puts [format "FIGURE %s_slack_%s_%s%s_ps %.1f" $name $mode $corner $tag $slack]
   if {$slack < 0} {
     set passed 0
   }
