@@ -45,13 +45,13 @@ $(ECO_FAST_MACRO): $(ECO_NLDM)/fakeram7_2048x39.lib
 # STAGES
 # Each stage runs through the flow's stage.tcl under laypnr's --no-guess, with the ECO's functional
 # constraints and the same messages let through as in the base's stages after placement
-ECO_SDC_FUNC := constraints/manisa_vds_eco_func.sdc
-ECO_SDC_SHIFT := constraints/manisa_vds_eco_shift.sdc
+ECO_SDC_FUNC := constraints/clk_1ghz.sdc constraints/manisa_vds_eco_func.sdc
+ECO_SDC_SHIFT := constraints/clk_1ghz.sdc constraints/manisa_vds_eco_shift.sdc
 ECO_SHARED := tools/stage.tcl flow/load_corners.tcl flow/top/constraints.tcl flow/summary.tcl $(ECO_SDC_FUNC) \
   constraints/manisa_vds_common.sdc constraints/port_reference.tcl $(ECO_SLOW_MACRO) $(ECO_FAST_MACRO)
 ECO_LAYPNR = laypnr -no_splash --no-guess --allow STA-1122 --allow STA-1556 --allow DRT-9890 --allow STA-3793
 ECO_ENV = DESIGN=manisa_vds PLATFORM_DIR=$(ECO_PLATFORM) LIB_FILES='$(ECO_SLOW_LIBS)' FAST_LIB_FILES='$(ECO_FAST_LIBS)' \
-  DONT_USE='$(ECO_DONT_USE)' SDC_FILE=$(ECO_SDC_FUNC) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M2-M7 ECO_THREADS=$(ECO_THREADS)
+  DONT_USE='$(ECO_DONT_USE)' SDC_FILE='$(ECO_SDC_FUNC)' SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M2-M7 ECO_THREADS=$(ECO_THREADS)
 
 # $(call eco_stage,NAME,SCRIPT,INPUT,CHECKS): runs SCRIPT on the database INPUT into the rule's target
 define eco_stage
@@ -74,7 +74,7 @@ $(ECO_DIR)/eco_1_edit.odb: $(ECO_BASE_DIR)/10_final.odb $(ECO_BASE_DIR)/final.sp
 $(ECO_DIR)/eco_changes.txt: $(ECO_DIR)/eco_1_edit.odb ;
 
 # The frozen check's exceptions are the change list's cells, written into the sign-off configuration
-ECO_CONFIG := signoff/manisa_vds_eco.toml
+ECO_CONFIG := signoff/manisa_vds_eco_common.toml
 .PHONY: eco-except
 eco-except: $(ECO_DIR)/eco_changes.txt eco/frozen_except.py
 	$(ECO_PIN) python3 eco/frozen_except.py --changes $< --config $(ECO_CONFIG)
@@ -167,10 +167,10 @@ eco-own-layout:
 	  $(ECO_PIN) laypnr -no_splash -threads $(ECO_THREADS) -exit signoff/own/layout_targets.tcl)
 
 eco-own-flat:
-	@failed=0; for run in func_SS shift_SS func_FF shift_FF; do \
-	  $(OWN_MAKE) own-flat-run LEVEL=top MODE=eco_$${run%_*} CORNER=$${run#*_} OWN_OUT_top=$(ECO_SIGNOFF_DIR) \
+	@failed=0; for grade in $(OWN_GRADES); do for run in func_SS shift_SS func_FF shift_FF; do \
+	  $(OWN_MAKE) own-flat-run LEVEL=top MODE=eco_$${run%_*} CORNER=$${run#*_} GRADE=$$grade OWN_OUT_top=$(ECO_SIGNOFF_DIR) \
 	    OWN_CPUS=$(ECO_CPUS) OWN_THREADS=$(ECO_THREADS) || failed=1; \
-	done; exit $$failed
+	done; done; exit $$failed
 
 eco-own:
 	@failed=""; for check in $(ECO_OWN_CHECKS); do $(OWN_MAKE) $$check || failed="$$failed $$check"; done; \

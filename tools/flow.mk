@@ -17,8 +17,12 @@ RTL_FILES ?= $(if $(wildcard $(DESIGN_JSON)),\
 SYNTH_DIR ?= build/synth/$(DESIGN)
 LAYOUT_DIR ?= build/$(DESIGN)
 STAGE_DIR ?= flow/$(LEVEL)
-SDC_FUNC ?= constraints/$(DESIGN)_func.sdc
-SDC_SHIFT ?= constraints/$(DESIGN)_shift.sdc
+# Every level is laid out for the 1 GHz grade, whose layout the 900 MHz grade shares. A grade's constraints
+# are its core period file followed by the mode's own, which take the period from it.
+GRADE ?= 1ghz
+SDC_GRADE := constraints/clk_$(GRADE).sdc
+SDC_FUNC ?= $(SDC_GRADE) constraints/$(DESIGN)_func.sdc
+SDC_SHIFT ?= $(SDC_GRADE) constraints/$(DESIGN)_shift.sdc
 SDC_SHARED := $(wildcard constraints/$(DESIGN)_common.sdc) constraints/port_reference.tcl /opt/signoff/sdc.tcl
 
 # Every tool run gets four threads on four pinned cores. Layout stops at a constraint that names nothing and
@@ -131,7 +135,7 @@ $(SYNTH_DIR)/sums/synth: tools/synth.tcl $(RTL_FILES) $(SDC_FUNC) $(SDC_SHARED) 
 
 $(NETLIST) $(SYNC_FLOPS) &: $(SYNTH_DIR)/sums/synth
 	@mkdir -p $(SYNTH_DIR)
-	@SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(SDC_FUNC) RTL_FILES='$(RTL_FILES)' \
+	@SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC='$(SDC_FUNC)' RTL_FILES='$(RTL_FILES)' \
 	LIB_FILES='$(LIB_FILES)' BLOCK_LIBS='$(BLOCK_LIBS)' DONT_USE='$(DONT_USE_SYNTH)' \
 	SYNTH_BLACKBOXES='$(BLACKBOXES_$(LEVEL))' \
 	$(PIN) gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -140,7 +144,7 @@ $(NETLIST) $(SYNC_FLOPS) &: $(SYNTH_DIR)/sums/synth
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own
 LAYOUT_ENV = DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES='$(LAYOUT_LIB_FILES)' BLOCK_LIBS='$(BLOCK_LIBS)' \
-  LEF_FILES='$(LEF_FILES)' DONT_USE='$(DONT_USE_LAYOUT)' SDC_FILE=$(SDC_FUNC) \
+  LEF_FILES='$(LEF_FILES)' DONT_USE='$(DONT_USE_LAYOUT)' SDC_FILE='$(SDC_FUNC)' \
   SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(SIGNAL_LAYERS) SYNC_FLOPS=$(SYNC_FLOPS) SCAN_CHAINS='$(SCAN_CHAINS)' \
   SCAN_ORDER=$(LAYOUT_DIR)/scan_chains_placed.txt SCAN_ORDER_TREE=$(LAYOUT_DIR)/scan_chains.txt
 SETTINGS = $(LAYOUT_LIB_FILES) $(BLOCK_LIBS) $(LEF_FILES) $(DONT_USE_LAYOUT) $(SIGNAL_LAYERS) $(SCAN_CHAINS)
@@ -178,8 +182,8 @@ $(SUMS)/5_gpl: flow/scan_chains.tcl flow/scan_stitch.tcl
 
 # TIMING BY MODE
 # The placed design timed with each mode's constraints
-$(LAYOUT_DIR)/6_timing_%.rpt: $(LAYOUT_DIR)/6_dpl.odb constraints/$(DESIGN)_%.sdc flow/timing.tcl tools/stage.tcl $(SDC_SHARED) $(LAYOUT_MACRO_LIBS)
-	@$(LAYOUT_ENV) INPUT_DB=$< SDC_FILE=constraints/$(DESIGN)_$*.sdc STAGE_SCRIPT=flow/timing.tcl STAGE_CHECKS='$(TIMING_CHECKS)' \
+$(LAYOUT_DIR)/6_timing_%.rpt: $(LAYOUT_DIR)/6_dpl.odb $(SDC_GRADE) constraints/$(DESIGN)_%.sdc flow/timing.tcl tools/stage.tcl $(SDC_SHARED) $(LAYOUT_MACRO_LIBS)
+	@$(LAYOUT_ENV) INPUT_DB=$< SDC_FILE='$(SDC_GRADE) constraints/$(DESIGN)_$*.sdc' STAGE_SCRIPT=flow/timing.tcl STAGE_CHECKS='$(TIMING_CHECKS)' \
 	$(PIN) $(LAYPNR) -exit tools/stage.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
 	@grep -h "^mode" $@
 
@@ -199,7 +203,7 @@ VIEW_DIR := $(LAYOUT_DIR)/views
 VIEW_SOURCE ?= $(LAYOUT_DIR)/10_final.odb
 VIEW_SPEF ?= $(LAYOUT_DIR)/final.spef
 VIEW_CORNERS := SS TT FF
-SDC_VIEWS := constraints/$(DESIGN)_views.sdc
+SDC_VIEWS := $(SDC_GRADE) constraints/$(DESIGN)_views.sdc
 
 $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_SOURCE) flow/abstract.tcl
 	@mkdir -p $(VIEW_DIR)/logs
@@ -209,16 +213,18 @@ $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_SOURCE) flow/abstract.tcl
 $(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_SOURCE) $(VIEW_SPEF) $(SDC_VIEWS) $(SDC_SHARED) flow/views.tcl flow/load.tcl tools/stage.tcl
 	@mkdir -p $(VIEW_DIR)/logs
 	@DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES='$(call corner_libs,$*)' DONT_USE='$(DONT_USE_LAYOUT)' \
-	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(SIGNAL_LAYERS) INPUT_DB=$< VIEW_SPEF=$(VIEW_SPEF) SDC_FILE=$(SDC_VIEWS) \
+	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(SIGNAL_LAYERS) INPUT_DB=$< VIEW_SPEF=$(VIEW_SPEF) SDC_FILE='$(SDC_VIEWS)' \
 	VIEW_LIBRARY=$(DESIGN)_$* OUTPUT_LIB=$@ STAGE_SCRIPT=flow/views.tcl STAGE_CHECKS= \
 	$(PIN) $(LAYPNR) -exit tools/stage.tcl > $(VIEW_DIR)/logs/views_$*.log 2>&1 \
 	  || { tail -20 $(VIEW_DIR)/logs/views_$*.log; exit 1; }
 	@echo "$(DESIGN): $(notdir $@) written"
 
 # EARLY SIGN-OFF
-# Constraints and taps of the placed design, by the configuration of this level
+# Constraints and taps of the placed design, by the configuration of this level. GRADE_CONFIG=_1ghz picks
+# the 1 GHz grade's configuration of the same layout.
+GRADE_CONFIG ?=
 early: $(LAYOUT_DIR)/6_dpl.def
-	signoff run signoff/$(DESIGN).toml --early $<
+	signoff run signoff/$(DESIGN)$(GRADE_CONFIG).toml --early $< --out build/signoff/$(DESIGN)$(GRADE_CONFIG).early
 
 .PHONY: synth floorplan pdn scan gpl dpl timing picture views early
 synth: $(NETLIST)

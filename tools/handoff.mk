@@ -53,9 +53,9 @@ HANDOFF_DEF_bank ?= build/vds_bank/final.def
 HANDOFF_GDS_bank ?= build/vds_bank/final.gds
 HANDOFF_SIGNOFF_bank ?= build/signoff/vds_bank
 HANDOFF_MACROS_bank := fakeram_256x128
-HANDOFF_VIEWS_SDC_bank := constraints/vds_bank_views.sdc
-HANDOFF_SDC_func_bank := constraints/vds_bank_func.sdc
-HANDOFF_SDC_shift_bank := constraints/vds_bank_shift.sdc
+HANDOFF_VIEWS_SDC_bank := constraints/clk_900mhz.sdc constraints/vds_bank_views.sdc
+HANDOFF_SDC_func_bank := constraints/clk_900mhz.sdc constraints/vds_bank_func.sdc
+HANDOFF_SDC_shift_bank := constraints/clk_900mhz.sdc constraints/vds_bank_shift.sdc
 
 HANDOFF_DESIGN_base := manisa_vds
 HANDOFF_OUT_base := $(HANDOFF_DIR)/base/manisa_vds
@@ -64,8 +64,8 @@ HANDOFF_DB_base ?= build/manisa_vds/10_final.odb
 HANDOFF_DEF_base ?= build/manisa_vds/final.def
 HANDOFF_GDS_base ?= build/manisa_vds/final.gds
 HANDOFF_SIGNOFF_base ?= build/signoff/manisa_vds
-HANDOFF_SDC_func_base := constraints/manisa_vds_func.sdc
-HANDOFF_SDC_shift_base := constraints/manisa_vds_shift.sdc
+HANDOFF_SDC_func_base := constraints/clk_900mhz.sdc constraints/manisa_vds_func.sdc
+HANDOFF_SDC_shift_base := constraints/clk_900mhz.sdc constraints/manisa_vds_shift.sdc
 
 # The ECO stage writes its routed top and its sign-off run under these names
 HANDOFF_ECO_LAYOUT ?= build/manisa_vds_eco
@@ -76,14 +76,14 @@ HANDOFF_DB_eco ?= $(HANDOFF_ECO_LAYOUT)/final.odb
 HANDOFF_DEF_eco ?= $(HANDOFF_ECO_LAYOUT)/final.def
 HANDOFF_GDS_eco ?= $(HANDOFF_ECO_LAYOUT)/final.gds
 HANDOFF_SIGNOFF_eco ?= build/signoff/manisa_vds_eco
-HANDOFF_SDC_func_eco ?= constraints/manisa_vds_eco_func.sdc
-HANDOFF_SDC_shift_eco ?= constraints/manisa_vds_eco_shift.sdc
+HANDOFF_SDC_func_eco ?= constraints/clk_900mhz.sdc constraints/manisa_vds_eco_func.sdc
+HANDOFF_SDC_shift_eco ?= constraints/clk_900mhz.sdc constraints/manisa_vds_eco_shift.sdc
 
 # Both tops read the bank's hand-off view of the same corner. Their functional case analysis on scan_en
 # reaches a pin of that view, which is let pass (STA-3793): the bank's views hold the arcs of both modes.
 $(foreach key,base eco,\
   $(eval HANDOFF_MACROS_$(key) := fakeram7_2048x39)\
-  $(eval HANDOFF_VIEWS_SDC_$(key) := constraints/manisa_vds_views.sdc)\
+  $(eval HANDOFF_VIEWS_SDC_$(key) := constraints/clk_900mhz.sdc constraints/manisa_vds_views.sdc)\
   $(eval HANDOFF_BLOCK_$(key) := $(HANDOFF_OUT_bank)/vds_bank_CORNER.lib)\
   $(eval HANDOFF_ALLOW_$(key) := STA-3793))
 
@@ -173,7 +173,7 @@ $$(HANDOFF_SPEF_$(1)) &: $(HANDOFF_DB_$(1)) $(HANDOFF_DEF_$(1)) flow/handoff/ext
 $$(HANDOFF_PREFIX_$(1))_%.lib: $(HANDOFF_DB_$(1)) $$(HANDOFF_PREFIX_$(1))_%.spef $(HANDOFF_VIEWS_SDC_$(1)) \
   flow/handoff/liberty.tcl $(subst CORNER,%,$(HANDOFF_BLOCK_$(1)))
 	$$(call handoff_run,$$(HANDOFF_LOGS_$(1))_lib_$$*.log,LIB_FILES='$$(call handoff_libs,$(1),$$*)' \
-	  INPUT_DB=$$< INPUT_SPEF=$$(word 2,$$^) SDC_FILE=$(HANDOFF_VIEWS_SDC_$(1)) DESIGN=$(HANDOFF_DESIGN_$(1)) \
+	  INPUT_DB=$$< INPUT_SPEF=$$(word 2,$$^) SDC_FILE='$(HANDOFF_VIEWS_SDC_$(1))' DESIGN=$(HANDOFF_DESIGN_$(1)) \
 	  LIBRARY_NAME=$(HANDOFF_STEM_$(1))_$$* OUTPUT_LIB=$$@ THREADS=$$(HANDOFF_THREADS) \
 	  $$(HANDOFF_LAYPNR) $$(call handoff_allow,$(HANDOFF_ALLOW_$(1))) -exit flow/handoff/liberty.tcl,$$@)
 	@echo "$$(notdir $$@) written"
@@ -188,7 +188,7 @@ $$(HANDOFF_PREFIX_$(1))_%.sdc: $(HANDOFF_DB_$(1)) /opt/signoff/sdc.tcl constrain
 	  $(foreach corner,$(HANDOFF_CORNERS),LIB_FILES_$(corner)='$(call handoff_corner_libs,$(1),$(corner))' \
 	    SPEF_$(corner)=$(HANDOFF_OUT_$(1))/$(HANDOFF_STEM_$(1))_$(corner).spef) \
 	  LIBRARY_COPIES='$(foreach corner,$(wordlist 2,9,$(HANDOFF_CORNERS)),$(addsuffix _$(corner),$(HANDOFF_MACROS_$(1))))' \
-	  INPUT_DB=$$< SDC_FILE=$$(HANDOFF_SDC_$$*_$(1)) OUTPUT_SDC=$$@ THREADS=$$(HANDOFF_THREADS) \
+	  INPUT_DB=$$< SDC_FILE='$$(HANDOFF_SDC_$$*_$(1))' OUTPUT_SDC=$$@ THREADS=$$(HANDOFF_THREADS) \
 	  $$(HANDOFF_LAYPNR) $$(call handoff_allow,$(HANDOFF_ALLOW_$(1)) $(HANDOFF_CORNERS_ALLOW)) -exit flow/handoff/sdc.tcl,$$@)
 	@echo "$$(notdir $$@) written"
 $$(HANDOFF_PREFIX_$(1))_func.sdc: $(HANDOFF_SDC_func_$(1))

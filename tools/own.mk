@@ -61,17 +61,21 @@ own-clock-%:
 	  $(OWN_PIN) sta -no_splash -threads $(OWN_THREADS) -exit signoff/own/clock_tree.tcl)
 
 # FLAT TIMING
-# One session for each mode and corner, as sign-off times them
+# One session for each grade, mode and corner, as sign-off times them. Both grades read the same layout.
 OWN_FLAT_RUNS := func_SS shift_SS func_FF shift_FF
+OWN_GRADES := 900mhz 1ghz
+GRADE ?= 900mhz
+own_grade_tag = $(if $(filter 900mhz,$(1)),,_$(1))
 
 own-flat-%:
-	@failed=0; for run in $(OWN_FLAT_RUNS); do \
-	  $(OWN_MAKE) own-flat-run LEVEL=$* MODE=$${run%_*} CORNER=$${run#*_} || failed=1; \
-	done; exit $$failed
+	@failed=0; for grade in $(OWN_GRADES); do for run in $(OWN_FLAT_RUNS); do \
+	  $(OWN_MAKE) own-flat-run LEVEL=$* MODE=$${run%_*} CORNER=$${run#*_} GRADE=$$grade || failed=1; \
+	done; done; exit $$failed
 
 own-flat-run:
-	$(call own_run,flat_$(LEVEL)_$(MODE)_$(CORNER),$(OWN_OUTS) LEVEL=$(LEVEL) MODE=$(MODE) CORNER=$(CORNER) \
-	  LIB_FILES='$(call own_libs,$(CORNER))' $(OWN_PIN) sta -no_splash -threads $(OWN_THREADS) -exit signoff/own/flat_timing.tcl)
+	$(call own_run,flat_$(LEVEL)_$(MODE)_$(CORNER)$(call own_grade_tag,$(GRADE)),$(OWN_OUTS) LEVEL=$(LEVEL) MODE=$(MODE) \
+	  CORNER=$(CORNER) GRADE=$(GRADE) LIB_FILES='$(call own_libs,$(CORNER))' \
+	  $(OWN_PIN) sta -no_splash -threads $(OWN_THREADS) -exit signoff/own/flat_timing.tcl)
 
 # ECO BUDGETS ON THE BASE LAYOUT
 # The routed base top timed with the ECO revision's port budgets, at the slow corner

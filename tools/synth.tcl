@@ -33,7 +33,9 @@ foreach module $blackboxes {
 read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
 link_design $top
 
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+foreach sdc $::env(SYNTH_SDC) {
+  read_sdc -read_dir /opt/signoff $sdc
+}
 
 synthesize -stages $out/stages
 
