@@ -87,6 +87,15 @@ $(foreach key,base eco,\
   $(eval HANDOFF_BLOCK_$(key) := $(HANDOFF_OUT_bank)/vds_bank_CORNER.lib)\
   $(eval HANDOFF_ALLOW_$(key) := STA-3793))
 
+# GRADES
+# Every folder holds Liberty and SDC for each grade of its one layout: the 900 MHz files keep their names, the
+# 1 GHz files carry _1ghz. Each grade's constraints are those of the 900 MHz grade with the other period file.
+handoff_1ghz = $(subst clk_900mhz,clk_1ghz,$(1))
+$(foreach key,$(HANDOFF_KEYS),\
+  $(eval HANDOFF_VIEWS_SDC_1ghz_$(key) := $(call handoff_1ghz,$(HANDOFF_VIEWS_SDC_$(key))))\
+  $(eval HANDOFF_SDC_1ghz_func_$(key) := $(call handoff_1ghz,$(HANDOFF_SDC_func_$(key))))\
+  $(eval HANDOFF_SDC_1ghz_shift_$(key) := $(call handoff_1ghz,$(HANDOFF_SDC_shift_$(key)))))
+
 # Port edges as the pin table of doc/integration.rst gives them. The ECO moves the feature stream east.
 HANDOFF_EDGES_base := s_child_*=west m_feat_*=north m_map_*=south scan_*=south clk=south rst_n=south \
   pclk=south presetn=south paddr*=south psel=south penable=south pwrite=south pwdata*=south prdata*=south \
@@ -120,7 +129,7 @@ HANDOFF_PREFIX_$(1) := $(HANDOFF_OUT_$(1))/$(HANDOFF_STEM_$(1))
 HANDOFF_LOGS_$(1) := $(dir $(HANDOFF_OUT_$(1)))logs/$(HANDOFF_STEM_$(1))
 HANDOFF_SPEF_$(1) := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT_$(1))/$(HANDOFF_STEM_$(1))_$(corner).spef)
 HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_OUT_$(1))/$(HANDOFF_STEM_$(1)),.gds .lef .v .pg.v _pins.csv _func.sdc _shift.sdc \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+  _1ghz_func.sdc _1ghz_shift.sdc $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _1ghz_$(corner).lib _$(corner).spef))
 
 # GDS
 $$(HANDOFF_PREFIX_$(1)).gds: $(HANDOFF_GDS_$(1))
@@ -178,6 +187,16 @@ $$(HANDOFF_PREFIX_$(1))_%.lib: $(HANDOFF_DB_$(1)) $$(HANDOFF_PREFIX_$(1))_%.spef
 	  $$(HANDOFF_LAYPNR) $$(call handoff_allow,$(HANDOFF_ALLOW_$(1))) -exit flow/handoff/liberty.tcl,$$@)
 	@echo "$$(notdir $$@) written"
 
+# The 1 GHz grade's Liberty, from its views SDC, with the bank's view of the same grade
+$$(HANDOFF_PREFIX_$(1))_1ghz_%.lib: $(HANDOFF_DB_$(1)) $$(HANDOFF_PREFIX_$(1))_%.spef $(HANDOFF_VIEWS_SDC_1ghz_$(1)) \
+  flow/handoff/liberty.tcl $(subst CORNER,1ghz_%,$(HANDOFF_BLOCK_$(1)))
+	$$(call handoff_run,$$(HANDOFF_LOGS_$(1))_lib_1ghz_$$*.log,LIB_FILES='$$(call handoff_cell_libs,$$*) \
+	  $(foreach macro,$(HANDOFF_MACROS_$(1)),$(HANDOFF_NLDM)/$(macro).lib) $$(subst CORNER,1ghz_$$*,$(HANDOFF_BLOCK_$(1)))' \
+	  INPUT_DB=$$< INPUT_SPEF=$$(word 2,$$^) SDC_FILE='$(HANDOFF_VIEWS_SDC_1ghz_$(1))' DESIGN=$(HANDOFF_DESIGN_$(1)) \
+	  LIBRARY_NAME=$(HANDOFF_STEM_$(1))_1ghz_$$* OUTPUT_LIB=$$@ THREADS=$$(HANDOFF_THREADS) \
+	  $$(HANDOFF_LAYPNR) $$(call handoff_allow,$(HANDOFF_ALLOW_$(1))) -exit flow/handoff/liberty.tcl,$$@)
+	@echo "$$(notdir $$@) written"
+
 # SDC BY MODE
 # Written from a session of all corners, so that late budgets refer to the register nearest the slow corner's
 # mean clock arrival and early budgets to the one nearest the fast corner's (constraints/port_reference.tcl)
@@ -193,21 +212,24 @@ $$(HANDOFF_PREFIX_$(1))_%.sdc: $(HANDOFF_DB_$(1)) /opt/signoff/sdc.tcl constrain
 	@echo "$$(notdir $$@) written"
 $$(HANDOFF_PREFIX_$(1))_func.sdc: $(HANDOFF_SDC_func_$(1))
 $$(HANDOFF_PREFIX_$(1))_shift.sdc: $(HANDOFF_SDC_shift_$(1))
+$$(HANDOFF_PREFIX_$(1))_1ghz_func.sdc: $(HANDOFF_SDC_1ghz_func_$(1))
+$$(HANDOFF_PREFIX_$(1))_1ghz_shift.sdc: $(HANDOFF_SDC_1ghz_shift_$(1))
 
 # CHECKS
 # The pin table against the netlist's ports and the pin table of the integration notes, each Liberty view and
-# the abstract against the pin table, and each mode's SDC read back in sta on the netlist at the slow corner.
+# the abstract against the pin table, and each grade's and mode's SDC read back in sta on the netlist at the
+# slow corner.
 # The log is kept only when every check passes.
 $$(HANDOFF_LOGS_$(1))_checks.log: $$(HANDOFF_FILES_$(1)) $(wildcard flow/handoff/check_*.tcl)
 	@rm -f $$@
 	@( DESIGN=$(HANDOFF_DESIGN_$(1)) NETLIST=$$(HANDOFF_PREFIX_$(1)).v PIN_TABLE=$$(HANDOFF_PREFIX_$(1))_pins.csv \
 	    EDGES='$(HANDOFF_EDGES_$(1))' tclsh flow/handoff/check_pins.tcl \
 	  && DESIGN=$(HANDOFF_DESIGN_$(1)) PIN_TABLE=$$(HANDOFF_PREFIX_$(1))_pins.csv \
-	    VIEWS='$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_PREFIX_$(1))_$(corner).lib)' \
+	    VIEWS='$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_PREFIX_$(1))_$(corner).lib $$(HANDOFF_PREFIX_$(1))_1ghz_$(corner).lib)' \
 	    $$(HANDOFF_STA) flow/handoff/check_liberty.tcl \
 	  && DESIGN=$(HANDOFF_DESIGN_$(1)) PIN_TABLE=$$(HANDOFF_PREFIX_$(1))_pins.csv TECH_LEF=$$(HANDOFF_TECH_LEF) \
 	    ABSTRACT=$$(HANDOFF_PREFIX_$(1)).lef $$(HANDOFF_OPENROAD) flow/handoff/check_lef.tcl \
-	  && for mode in func shift; do \
+	  && for mode in func shift 1ghz_func 1ghz_shift; do \
 	    DESIGN=$(HANDOFF_DESIGN_$(1)) LIB_FILES='$(call handoff_libs,$(1),SS)' NETLIST=$$(HANDOFF_PREFIX_$(1)).v \
 	    SPEF=$$(HANDOFF_PREFIX_$(1))_SS.spef SDC_FILE=$$(HANDOFF_PREFIX_$(1))_$$$$mode.sdc \
 	    $$(HANDOFF_STA) flow/handoff/check_sdc.tcl || exit 1; \
