@@ -442,3 +442,75 @@ made again from the fixed layout.
      - The tree and global-route repairs keep 15 ps of hold on the inputs
        timed on clk.
      - top-s13 and the own flat timing on its layout; rel3
+
+Review of the 1 GHz grade plan
+==============================
+
+The plan for a 1 GHz grade of both revisions (specification, 1 GHz grade) was
+reviewed against the requirements, the grade's limits and release 1.1's
+records. Five findings remained. Each row names its fix and the run that
+covers it; the release run of the grade has not been made yet, so the rows
+that it covers stay open until then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 8 25 15
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - The ECO's ready path left to an ECO with nothing left to spend
+     - At 1.111 ns the ECO's ``m_feat_tready`` to ``u_feat_out.out_last``
+       path takes about 460 ps (+41.0 ps, rel3). At 1.000 ns 390 ps remain
+       after the 580 ps budget and 30 ps uncertainty, about -70 ps, and the
+       ECO has spent its pin move and its hold-buffer removal with the tree
+       frozen.
+     - high
+     - The base is laid out and its tree built at 1.000 ns, so that its
+       repairs close the ready's cone before the ECO runs; a registered ready
+       would go to review before its RTL if that failed.
+     - eco-g1: +17.3 ps at SS on the ECO's 580 ps east budget, no RTL change;
+       the release run's ``manisa_vds_eco_1ghz``
+   * - A 900 MHz miss parked in the open list
+     - The locked row ``*`` admits any item, so a grade change that cost the
+       map latency (12 to 15 cycles against 14) would leave every run OPEN and
+       CI green.
+     - high
+     - No item of ``vds_bank``, ``manisa_vds`` or ``manisa_vds_eco`` is
+       listed, other than a 'tool:' row; no change for 1 GHz touches the RTL
+       or the bench.
+     - tb/pending is empty at every landing of the grade; the release run's
+       SIGNOFF PASS of the three 900 MHz configurations
+   * - The release run does not fit a session
+     - Rel3 took 122 minutes in series; three more sign-offs (about 641,
+       2,024 and 1,982 s) make about 200 minutes before the 1 GHz own scripts
+       and hand-off. Two top sign-offs together need about 2 x 14 GB, and two
+       8-job runs want 16 of 15 cores.
+     - high
+     - make signoff runs each level's two sign-offs side by side on four
+       cores each, the layout and own checks of the other levels on the
+       remaining cores, and never more than two top sign-offs at once. The
+       record runs of the six configurations come before the release run.
+     - the release run's step table (time and memory by step); not yet run
+   * - The 1 GHz limits kept the 900 MHz SRAM power
+     - SRAM power rises with the clock. With the 900 MHz macro figures the
+       top's drop would read about 1.94%; scaled (93.3 mW of macros) about
+       2.04%, over the top's 2.0% share.
+     - high
+     - The 1 GHz limits take 3.333 mW per 256x128 and 4.444 mW per 2048x39
+       and share the 3% per rail as 2.1% (top) and 0.9% (bank).
+     - power and ir of ``vds_bank_1ghz`` and ``manisa_vds_1ghz`` in the
+       release run; not yet run
+   * - Two copies of the ECO's generated exceptions
+     - ``make eco`` rewrote the [frozen] list in one configuration; the list
+       changed from 273 to 262 entries between releases, and the frozen check
+       fails on an exception that names no change, so a second copy would go
+       stale after the next ECO run.
+     - low
+     - Both ECO configurations include one file with the [frozen] table,
+       which ``make eco`` writes and ``make signoff`` compares with the
+       committed one.
+     - eco-g1 wrote the list (262 cells); the frozen check of both ECO
+       configurations in the release run

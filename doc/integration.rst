@@ -30,7 +30,8 @@ the feature stream to its north end, beside the feature output stage.
 Clocks and resets
 =================
 
-- ``clk`` (1.111 ns) and ``pclk`` (10 ns) are asynchronous to each other.
+- ``clk`` (1.111 ns, or 1.000 ns in the 1 GHz grade) and ``pclk`` (10 ns)
+  are asynchronous to each other.
   Every crossing is a two-flop synchroniser or a qualified crossing under a
   four-phase handshake, so no timing relation between the clocks is needed.
 - ``rst_n`` and ``presetn`` are asynchronous at the pins. Assertion and
@@ -96,13 +97,31 @@ file                            contents                                        
 ``NAME.v``                      netlist without supply pins                           none
 ``NAME.pg.v``                   netlist with supply pins                              none
 ``NAME_CORNER.spef``            extracted parasitics, CORNER being SS, TT or FF       all, the same file
-``NAME_func.sdc``               constraints, propagated clocks                        functional
-``NAME_shift.sdc``              constraints, propagated clocks                        scan shift
+``NAME_1ghz_CORNER.lib``        timing model of the 1 GHz grade                       SS, TT or FF
+``NAME_func.sdc``               constraints, propagated clocks                        functional, 900 MHz
+``NAME_shift.sdc``              constraints, propagated clocks                        scan shift, 900 MHz
+``NAME_1ghz_func.sdc``          constraints, propagated clocks                        functional, 1 GHz
+``NAME_1ghz_shift.sdc``         constraints, propagated clocks                        scan shift, 1 GHz
 ``NAME_pins.csv``               pin order                                             none
 =============================== ===================================================== ====================
 
 Both netlists leave out the fill and tap cells, which carry no signal. The
 bank's supply pins are on M6, the top's on M8 and M9.
+
+Grades
+------
+
+Each revision has one layout, which is signed off at 900 MHz and at 1 GHz.
+The GDS, abstract, netlists, SPEF and pin order serve both grades. Liberty
+and SDC come for each grade: the files without a grade in their names are
+the 900 MHz grade's, and those with ``_1ghz`` the 1 GHz grade's. The two
+grades' constraints differ only in the ``clk`` period and in the bound of one
+core period on the clock crossings and on ``rst_n``, and the port budgets are
+the same absolute delays. A model's arcs do not depend on the period, so the
+two grades' models of a corner hold the same arcs under their own library
+names; the top's 1 GHz models are built on the bank's 1 GHz models. The
+static drop budget is shared as 2.1% for the top's grid and 0.9% inside each
+bank at 1 GHz, with the SRAM power scaled with the clock.
 
 Timing models
 -------------

@@ -376,6 +376,17 @@ their slacks are estimates. Cell counts leave out taps, end caps and fill.
      - 17,992, 28,713 and 28,710 placed
      - 
      - `Releases`_
+   * - g1
+     - both, both revisions
+     - every level laid out at 1.000 ns with release 1.1's flow (commit 88520be); sign-off --only timing under the 1 GHz configurations (bank-g1, top-g1, eco-g1): 8 of 8 timing checks pass at each; own clock 497.5 to 562.6 ps, skew 65.1 ps
+     - +64.7 bank, +34.8 base, +17.3 ECO (1 GHz)
+     - 0
+     - +9.7 at each (FF)
+     - not run
+     - not run
+     - 18,206 bank and 29,044 base placed; SLVT 4.38% and 1.59%
+     - 
+     - `1 GHz grade`_
 
 .. _Bank placement: bank_placement.rst
 .. _Top placement: top_placement.rst
@@ -388,3 +399,4 @@ their slacks are estimates. Cell counts leave out taps, end caps and fill.
 .. _Releases: release.rst
 .. _Layout timing: layout_correlation.rst
 .. _Surviving mutants: mutants.rst
+.. _1 GHz grade: grade_1ghz.rst

@@ -77,6 +77,24 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 the hand-off views are described in [doc/integration.rst](doc/integration.rst), and the runs are recorded in
 [runs/](runs/runs.rst), the release runs in [runs/release.rst](runs/release.rst).
 
+## 1 GHz grade (in progress, not released)
+
+The work after release 1.1 adds a 1 GHz speed grade of both revisions: clk at 1.000 ns, the port budgets at
+their absolute delays, and one layout per revision that is signed off under both grades' limits
+(`vds_bank_1ghz`, `manisa_vds_1ghz` and `manisa_vds_eco_1ghz` beside the 900 MHz configurations). The
+constraints of both grades come from one source, since each mode's file takes the period from
+`constraints/clk_900mhz.sdc` or `constraints/clk_1ghz.sdc`. The layout flow now closes every level at
+1.000 ns. The specification's section "1 GHz grade" describes the grade, and
+[runs/grade_1ghz.rst](runs/grade_1ghz.rst) records its runs.
+
+The first layouts at 1.000 ns (run g1, `--only timing` under the 1 GHz configurations) pass sign-off's
+timing checks at every level: setup at SS +64.7 ps (bank), +34.8 ps (base top) and +17.3 ps (ECO, on
+`m_feat_tready` at its 580 ps east budget), hold at FF +9.7 ps at each. SLVT rose to 4.38% of the bank's cells
+and 1.59% of the top's. The own clock script reads 497.5 to 562.6 ps of flat insertion (skew 65.1 ps) on these
+layouts. The whole sign-off of either grade, the record runs and the release run have not been made on them,
+so the figures below remain release 1.1's, and main is not signed off until the release run of the grade.
+Open items now stand in `tb/pending` (empty), since the testbench and its list are locked.
+
 ## Targets and measured results
 
 Every figure below comes from the release run rel3 on commit 7097130 (record in
@@ -130,8 +148,8 @@ the GDS, Verilator and Python 3 run the bench and the own scripts, and `make mod
 
 | command | what it does |
 |---|---|
-| `make signoff` | every level of both revisions rebuilt from a clean checkout to GDS, signed off, checked by the own scripts, the ECO proved equal to the RTL, and the hand-off views of both revisions built and checked; `SIGNOFF_ARGS=--release` for a release (about 122 minutes and 24 GB, run rel3) |
-| `make check` | the landing checks that CI runs: model self-test, cases up to date, bench and mutants, both levels through detailed placement, equivalence, floorplan check, early sign-off |
+| `make signoff` | every level of both revisions rebuilt once from a clean checkout to GDS, each layout signed off at both grades (two sign-offs side by side), checked by the own scripts, the ECO proved equal to the RTL, and the hand-off views of both revisions built and checked; `SIGNOFF_ARGS=--release` for a release (rel3, one grade in series: 122 minutes and 24 GB; the two-grade run is not yet measured) |
+| `make check` | the landing checks that CI runs: model self-test, cases and 1 GHz design files up to date, lock, bench and mutants, both levels through detailed placement, equivalence, floorplan check, early sign-off at both grades |
 | `make bank-dpl`, `make top-dpl` | one level through detailed placement (other stages: synth, floorplan, pdn, scan, gpl, timing, picture, views) |
 | `make eco`, `make eco-own`, `make eco-equiv` | the ECO revision on the routed base top, its own checks, and its equivalence proof |
 | `make handoff` | the hand-off views of both revisions into `build/handoff/`, checked (`handoff-base` and `handoff-eco` build one; see [doc/integration.rst](doc/integration.rst)) |
