@@ -63,6 +63,18 @@ insertion.
      - 4.38% of 18,206
      - 1.59% of 29,044
      - not run
+   * - flat timing, func, SS setup and FF hold (own script), 1 GHz
+     - 
+     - +54.2 and +9.7 ps
+     - not run
+   * - flat timing, func, SS setup and FF hold (own script), 900 MHz
+     - 
+     - +165.2 and +9.7 ps
+     - not run
+   * - flat clock insertion and skew at SS (own script)
+     - 
+     - 497.5 to 562.6 ps, 65.1 ps
+     - same tree (frozen)
    * - timing checks of sign-off (8 each)
      - pass
      - pass
@@ -84,7 +96,60 @@ behind the port (262 cells changed, as in release 1.1), reads +17.3 ps at SS
 with the east edge's 580 ps. No failing class was left for placement, tree or
 RTL changes, and no registered ready was needed.
 
+The own flat timing of the base over all levels passes in both modes at SS
+and FF for both grades (shift at 1 GHz: +204.5 ps setup at SS, +9.7 ps hold at
+FF). The flat clock insertion came out 25 ps later than in release 1.1
+(latest sink again a reorder buffer register, ``u_rob.g_entry[16].u_result_reg``)
+and the skew 17 ps larger, still within 590 ps and 100 ps; the cause was not
+looked for.
+
 Not done in g1: the other sign-off checks at either grade, the 900 MHz
-sign-off of these layouts, flat timing, power and IR drop at 1 GHz, and the
-record runs. These layouts differ from release 1.1's, so both grades need
+sign-off of these layouts, the ECO's flat timing, power and IR drop at 1 GHz,
+and the record runs. These layouts differ from release 1.1's, so both grades need
 record runs before a release run can pass its record check.
+
+Bank static drop (runs bank-g1 and ir1)
+=======================================
+
+A whole sign-off of the g1 bank under the 900 MHz configuration (bank-g1,
+with ``--record``) passed every check but one::
+
+    FAIL  ir           1 of 2 items passed, 1128 s
+            fail drop/VDD: 1.0226 % (at most 1), 7.16 mV at clkbuf_macro_u_bkt0 (145.044, 1.35)
+
+Release 1.1 read 0.65% (4.55 mV). The bank's power is the same (35.3 mW, of
+which 33.4 mW are the SRAMs), so the currents did not grow; their place did.
+The buffers of the four macros' clock pins and the tree's delay buffers for
+them, twelve BUFx12 switching every cycle, sat in 2.5 um of the bank's bottom
+rows at the channel mouths (release 1.1: spread over 3.8 um of rows), where
+the rails are fed from the fewest straps.
+
+The tree stage now keeps 12 free sites on either side of every BUFx12 tree
+buffer and places them again (flow/bank/cts.tcl). Run ir1 (``--only ir``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - drop, VDD
+     - limit
+     - worst node
+   * - bank-g1, 900 MHz
+     - 1.023% (7.16 mV)
+     - 1.0%
+     - ``clkbuf_macro_u_bkt0`` (145.044, 1.35)
+   * - ir1, 900 MHz
+     - 0.798% (5.59 mV)
+     - 1.0%
+     - ``clkbuf_leaf_5_clk`` (145.179, 2.43)
+   * - ir1, 1 GHz (SRAMs at 3.333 mW)
+     - 0.887% (6.21 mV)
+     - 0.9%
+     - the same node
+
+Both grades pass, the 1 GHz grade by 0.013% of the supply, which is too thin
+to hold through the next layout change. The spread also cost setup: sign-off's
+timing of the ir1 bank at 1 GHz (``--only timing``, 8 of 8 checks pass) reads
++29.8 ps at SS (bank-g1: +64.7 ps) and +9.3 ps of hold at FF. The cluster still starts in the
+bottom row. The record of bank-g1 was taken back, since its layout is
+replaced, and the top and ECO were not laid out again on the ir1 bank.

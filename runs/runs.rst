@@ -387,6 +387,28 @@ their slacks are estimates. Cell counts leave out taps, end caps and fill.
      - 18,206 bank and 29,044 base placed; SLVT 4.38% and 1.59%
      - 
      - `1 GHz grade`_
+   * - bank-g1
+     - bank
+     - whole 900 MHz sign-off of the g1 bank: FAIL, ir alone (VDD 1.023% against 1.0%, twelve BUFx12 macro clock buffers packed in the bottom rows); record taken back
+     - +176.0 (900 MHz)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 18,206 placed
+     - 
+     - `1 GHz grade`_
+   * - ir1
+     - bank
+     - BUFx12 tree buffers padded by 12 sites and placed again; --only ir: 0.798% at 900 MHz, 0.887% at 1 GHz (limit 0.9%)
+     - +29.8 (1 GHz, --only timing)
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 18,310 placed
+     - 
+     - `1 GHz grade`_
 
 .. _Bank placement: bank_placement.rst
 .. _Top placement: top_placement.rst

@@ -38,6 +38,14 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -max_skew 30
 
+# CLOCK BUFFER SPREAD
+# The buffers of the four macros' clock pins, with the tree's delay buffers for them, all BUFx12 and
+# switching every cycle, gather at the channel mouths in the bank's bottom rows, the far end of the grid
+# from its straps. Packed into 2.5 um of rows there they drew the static drop to 1.02% (limit 1.0%, g1).
+# Each tree buffer keeps 12 free sites on either side, which spreads the cluster over about twice the rows.
+set_placement_padding -instances [get_cells -filter "ref_name == BUFx12_ASAP7_75t_L" clkbuf_*] -left 12 -right 12
+detailed_placement
+
 # SCAN ORDER BY LEAF
 source flow/scan_order.tcl
 
