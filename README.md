@@ -91,8 +91,12 @@ The first layouts at 1.000 ns (run g1, `--only timing` under the 1 GHz configura
 timing checks at every level: setup at SS +64.7 ps (bank), +34.8 ps (base top) and +17.3 ps (ECO, on
 `m_feat_tready` at its 580 ps east budget), hold at FF +9.7 ps at each. SLVT rose to 4.38% of the bank's cells
 and 1.59% of the top's. The own clock script reads 497.5 to 562.6 ps of flat insertion (skew 65.1 ps) on these
-layouts. The whole sign-off of either grade, the record runs and the release run have not been made on them,
-so the figures below remain release 1.1's, and main is not signed off until the release run of the grade.
+layouts. A whole 900 MHz sign-off of the g1 bank then failed static IR drop alone (1.023% against the bank's 1.0%),
+because twelve BUFx12 macro clock buffers sat packed in the bank's bottom rows. The tree stage now spreads
+them (run ir1): 0.798% at 900 MHz and 0.887% at 1 GHz against 0.9%, with setup at 1 GHz +29.8 ps. The top
+and ECO have not been laid out again on that bank, and the whole sign-off of either grade, the record runs
+and the release run are still to come, so the figures below remain release 1.1's, and main is not signed off
+until the release run of the grade.
 Open items now stand in `tb/pending` (empty), since the testbench and its list are locked.
 
 ## Targets and measured results
