@@ -152,4 +152,13 @@ to hold through the next layout change. The spread also cost setup: sign-off's
 timing of the ir1 bank at 1 GHz (``--only timing``, 8 of 8 checks pass) reads
 +29.8 ps at SS (bank-g1: +64.7 ps) and +9.3 ps of hold at FF. The cluster still starts in the
 bottom row. The record of bank-g1 was taken back, since its layout is
-replaced, and the top and ECO were not laid out again on the ir1 bank.
+replaced.
+
+The top and the ECO were laid out again on the ir1 bank and timed by sign-off
+under their 1 GHz configurations (``--only timing``, 8 of 8 checks pass at
+each): base top +36.7 ps and ECO +35.6 ps of setup at SS, hold +4.4 ps at FF
+at both (``u_rob.g_entry[2].u_alloc_reg`` to ``u_rob.g_entry[19]``, a shift
+between two reorder buffer entries; g1 read +9.7 ps). The ECO now changes 279
+cells (5 removed, 16 resized, 265 moved) and its [frozen] list was written
+again. The own flat timing, which refers budgets to every register, was not
+run on these layouts.

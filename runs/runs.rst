@@ -409,6 +409,17 @@ their slacks are estimates. Cell counts leave out taps, end caps and fill.
      - 18,310 placed
      - 
      - `1 GHz grade`_
+   * - ir1 top and ECO
+     - top, both revisions
+     - base and ECO laid out again on the ir1 bank; sign-off --only timing at 1 GHz, 8 of 8 pass at each; ECO 279 cells changed
+     - +36.7 base, +35.6 ECO (1 GHz)
+     - 0
+     - +4.4 at both (FF)
+     - not run
+     - not run
+     - 28,449 base, 28,444 ECO (layout tool)
+     - 
+     - `1 GHz grade`_
 
 .. _Bank placement: bank_placement.rst
 .. _Top placement: top_placement.rst

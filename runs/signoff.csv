@@ -51,3 +51,19 @@ vds_bank,setup_slack_ns,0.056029
 vds_bank,synth_cells,13720
 vds_bank,timed_endpoints,21142
 vds_bank,wire_length_um,213426
+vds_bank_1ghz,bench_child_rate_pct,100
+vds_bank_1ghz,bench_cycles,28899
+vds_bank_1ghz,bench_map_latency_all_cycles,30
+vds_bank_1ghz,bench_map_latency_cycles,12
+vds_bank_1ghz,cell_area_um2,3057.34
+vds_bank_1ghz,core_area_um2,20904
+vds_bank_1ghz,die_area_um2,21535.9
+vds_bank_1ghz,excepted_endpoints,0
+vds_bank_1ghz,exceptions,2
+vds_bank_1ghz,hold_slack_ns,0.009336
+vds_bank_1ghz,period_ns,1
+vds_bank_1ghz,power_mw,39.148
+vds_bank_1ghz,setup_slack_ns,0.029826
+vds_bank_1ghz,synth_cells,13676
+vds_bank_1ghz,timed_endpoints,21142
+vds_bank_1ghz,wire_length_um,216282
