@@ -45,6 +45,19 @@ if {$core_height < $macro_height + 14.0} {
   error "core of $core_width x $core_height um leaves no logic band above the macros"
 }
 set margin 1.08
+# The outline is release 1.1's, which the top's floorplan and chip integration have placed: both grades'
+# netlists are laid out in it. A netlist that the 53% sizing puts one row lower or higher would otherwise move
+# the north banks and the channels. The sizing above stays as the check that the netlist still fits.
+set released_core_width 158.328
+set released_core_height 132.300
+if {$core_width > $released_core_width + 1e-6 || $core_height > $released_core_height + 1e-6} {
+  error [format "the netlist needs a core of %.3f x %.3f um at 53%%, larger than the released %.3f x %.3f um" \
+    $core_width $core_height $released_core_width $released_core_height]
+}
+puts [format "floorplan: 53%% sizing gives a core of %.3f x %.3f um; the released %.3f x %.3f um is kept" \
+  $core_width $core_height $released_core_width $released_core_height]
+set core_width $released_core_width
+set core_height $released_core_height
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "floorplan: standard cells %.1f um2 (%d flops at their scan twin), macros %.1f um2" $cell_area $scan_flops $macro_area]
