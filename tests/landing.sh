@@ -50,11 +50,15 @@ step bank-function bank_function
 step bank-flow make bank-dpl
 step bank-equiv make bank-equiv
 step bank-floorplan make bank-check-floorplan
+step bank-released python3 signoff/own/released_floorplan.py check --def build/vds_bank/6_dpl.def \
+  --reference signoff/own/released/vds_bank.txt
 step bank-early make bank-early
 step bank-early-1ghz make bank-early GRADE_CONFIG=_1ghz
 step top-flow make top-dpl
 step top-equiv make top-equiv
 step top-floorplan make top-check-floorplan
+step top-released python3 signoff/own/released_floorplan.py check --def build/manisa_vds/6_dpl.def \
+  --reference signoff/own/released/manisa_vds.txt
 step top-early make top-early
 step top-early-1ghz make top-early GRADE_CONFIG=_1ghz
 

@@ -197,6 +197,46 @@ set_io_pin_constraint -pin_names [concat $apb_ports $own_scan] -region bottom:$e
 set_io_pin_constraint -pin_names $bank_scan -region bottom:$bank_channel
 place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 
+# RELEASED PINS
+# Chip integration has placed the pins of release 1.1. The pin placer above chooses by the netlist, which
+# each grade's synthesis changes, so every signal pin is then put back on its released shape, from the table
+# that the own floorplan check compares the routed layout with. A port that the table lacks, or a table
+# row with no port, stops the stage.
+set released_pins signoff/own/released/manisa_vds.txt
+set tech [[ord::get_db] getTech]
+set released [dict create]
+set table [open $released_pins]
+while {[gets $table line] >= 0} {
+  if {[regexp {^pin (\S+) = (.+) at (-?\d+) (-?\d+) \S+$} $line -> name shapes x y]} {
+    dict set released $name [list $shapes $x $y]
+  }
+}
+close $table
+if {![dict size $released]} { error "no pin read from $released_pins" }
+set kept 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} { continue }
+  set name [$bterm getName]
+  if {![dict exists $released $name]} { error "port $name has no released pin in $released_pins" }
+  lassign [dict get $released $name] shapes x y
+  set old [$bterm getBPins]
+  if {[llength $old] != 1} { error "port $name has [llength $old] pins" }
+  set status [[lindex $old 0] getPlacementStatus]
+  odb::dbBPin_destroy [lindex $old 0]
+  set bpin [odb::dbBPin_create $bterm]
+  foreach shape $shapes {
+    lassign [split $shape /] layer left bottom right top
+    set found [$tech findLayer $layer]
+    if {$found eq "NULL"} { error "released pin $name: no layer $layer" }
+    odb::dbBox_create $bpin $found [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]
+  }
+  $bpin setPlacementStatus $status
+  dict unset released $name
+  incr kept
+}
+if {[dict size $released]} { error "released pins with no port: [lrange [dict keys $released] 0 9]" }
+puts "released pins: $kept signal pins put on release 1.1's shapes"
+
 # INPUT AND OUTPUT STAGES
 # The child stream's first flops sit at its west pins and the feature stream's last ones at the
 # northeast corner, where the ECO moves its pins; both are held there by regions.
