@@ -137,7 +137,8 @@ eco-equiv: $(ECO_DIR)/final.odb
 # Each compares the ECO's routed layout with the base's, or reuses a check of the base on the ECO's netlist
 # and on sign-off's extraction of it (signoff run signoff/manisa_vds_eco.toml, into ECO_SIGNOFF_DIR).
 ECO_COMPARE = $(ECO_PIN) python3 signoff/own/eco_layout.py
-ECO_OWN_CHECKS := eco-own-cells eco-own-flops eco-own-pins eco-own-scan eco-own-clock eco-own-flat eco-own-layout
+ECO_OWN_CHECKS := eco-own-cells eco-own-flops eco-own-pins eco-own-scan eco-own-clock eco-own-flat eco-own-layout \
+  eco-own-released
 
 .PHONY: eco-own $(ECO_OWN_CHECKS)
 eco-own-cells:
@@ -165,6 +166,11 @@ eco-own-clock:
 eco-own-layout:
 	$(call own_run,layout_eco,BANK_OUT=$(OWN_OUT_bank) TOP_OUT=$(ECO_SIGNOFF_DIR) LEVEL=top LEF_FILES='$(OWN_TOP_LEFS)' \
 	  $(ECO_PIN) laypnr -no_splash -threads $(ECO_THREADS) -exit signoff/own/layout_targets.tcl)
+
+# Die, macros and signal pins, the moved feature pins included, against release 1.1's ECO layout
+eco-own-released:
+	$(call own_run,released_eco,python3 signoff/own/released_floorplan.py check --def $(ECO_DIR)/final.def \
+	  --reference signoff/own/released/manisa_vds_eco.txt)
 
 eco-own-flat:
 	@failed=0; for grade in $(OWN_GRADES); do for run in func_SS shift_SS func_FF shift_FF; do \

@@ -88,10 +88,19 @@ own-layout-%:
 	$(call own_run,layout_$*,$(OWN_OUTS) LEVEL=$* LEF_FILES='$(OWN_TOP_LEFS)' \
 	  $(OWN_PIN) laypnr -no_splash -threads $(OWN_THREADS) -exit signoff/own/layout_targets.tcl)
 
+# RELEASED FLOORPLAN
+# Die, macro places and orientations, and signal pins of each level's routed layout against release 1.1's,
+# which chip integration has placed. One run serves both grades.
+OWN_LAYOUT_bank := build/vds_bank
+OWN_LAYOUT_top := build/manisa_vds
+own-released-%:
+	$(call own_run,released_$*,python3 signoff/own/released_floorplan.py check --def $(OWN_LAYOUT_$*)/final.def \
+	  --reference signoff/own/released/$(OWN_DESIGN_$*).txt)
+
 # ALL CHECKS OF A LEVEL
 # Every check runs, and the level fails if any of them does. The four-state run is of the top's RTL.
-OWN_CHECKS_bank := own-scan-bank own-clock-bank own-flat-bank own-layout-bank
-OWN_CHECKS_top := own-scan-top own-clock-top own-flat-top own-layout-top own-fourstate
+OWN_CHECKS_bank := own-scan-bank own-clock-bank own-flat-bank own-layout-bank own-released-bank
+OWN_CHECKS_top := own-scan-top own-clock-top own-flat-top own-layout-top own-released-top own-fourstate
 
 own-bank own-top: own-%:
 	@failed=""; for check in $(OWN_CHECKS_$*); do $(OWN_MAKE) $$check || failed="$$failed $$check"; done; \
