@@ -514,3 +514,26 @@ that it covers stay open until then.
        committed one.
      - eco-g1 wrote the list (262 cells); the frozen check of both ECO
        configurations in the release run
+
+One more finding came from the record runs of the grade, not from the review:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 8 25 15
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - The bank's outline followed its netlist
+     - The bank's floorplan sized its core from the synthesised cells at
+       53%. The 1 GHz netlist is 44 cells smaller, so the die came out
+       160.488 x 134.190 um against the released 134.460, and the top's north
+       banks stood 0.27 um lower. No check failed: the die area goal and the
+       starting utilisation both still held.
+     - high
+     - The bank keeps release 1.1's core and fails if the sizing asks for
+       more; an own check compares every level's die, macros, signal pins
+       and the top's clock root with release 1.1's layout.
+     - fp1 (the check on the rebuilt layouts); the release run's own checks
