@@ -450,7 +450,7 @@ The plan for a 1 GHz grade of both revisions (specification, 1 GHz grade) was
 reviewed against the requirements, the grade's limits and release 1.1's
 records. Five findings remained. Each row names its fix and the run that
 covers it; the release run of the grade has not been made yet, so the rows
-that it covers stay open until then.
+that it covers stay open until then. No release run of the grade has been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -481,8 +481,11 @@ that it covers stay open until then.
      - No item of ``vds_bank``, ``manisa_vds`` or ``manisa_vds_eco`` is
        listed, other than a 'tool:' row; no change for 1 GHz touches the RTL
        or the bench.
-     - tb/pending is empty at every landing of the grade; the release run's
-       SIGNOFF PASS of the three 900 MHz configurations
+     - open: tb/pending was empty until commit eaca095, which lists the
+       900 MHz tops' reset_both gate simulation (a watch of the locked
+       testbench that opens before the reset, run grade record fig1), so
+       the release run cannot pass the 900 MHz tops until the testbench is
+       mended
    * - The release run does not fit a session
      - Rel3 took 122 minutes in series; three more sign-offs (about 641,
        2,024 and 1,982 s) make about 200 minutes before the 1 GHz own scripts

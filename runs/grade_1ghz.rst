@@ -271,14 +271,14 @@ figure                ``vds_bank`` (900 MHz)     ``vds_bank_1ghz``
 verdict               SIGNOFF PASS, 28 passed    SIGNOFF PASS, 28 passed
 setup func SS, TT, FF +153.5, +322.6, +375.9 ps  +42.5, +211.6, +264.9 ps
 hold func SS and FF   +29.1 and +9.5 ps          +29.1 and +9.5 ps
-worst setup path      ``u_feat1.u_ram`` to ``u_reduce.w_row[160]`` (both)
 power, workload, TT   35.3 mW (SRAMs 33.4)       39.2 mW (SRAMs 37.0)
 static drop, VDD      0.458% of 1.0%             0.509% of 0.9%
 placed cells          18,549                     the same layout
 time, memory          1142 s, 4.3 GB             1144 s, 4.3 GB
 ===================== ========================== ==========================
 
-The row that the released outline gave back took the drop from 0.798% (ir1)
+The worst setup path at SS is ``u_feat1.u_ram`` to ``u_reduce.w_row[160]``
+at both grades. The row that the released outline gave back took the drop from 0.798% (ir1)
 to 0.458%; the widest point is now at the tree buffer of a feature macro's
 clock, 3.2 mV. The record of both bank configurations in
 ``runs/signoff.csv`` is rec2's.

@@ -420,6 +420,72 @@ their slacks are estimates. Cell counts leave out taps, end caps and fill.
      - 28,449 base, 28,444 ECO (layout tool)
      - 
      - `1 GHz grade`_
+   * - ir1-flat
+     - top
+     - own flat timing of the ir1 base and bank at both grades: 8 of 8 pass; the base timed flat under the ECO's 1 GHz budgets (a measurement) -94.3 ps on m_feat_tready through the hold buffers that the ECO removes
+     - +29.8 (1 GHz), +140.8 (900 MHz)
+     - 0
+     - +4.4 (FF)
+     - 
+     - 
+     - 
+     - 
+     - `1 GHz grade`_
+   * - rec1
+     - bank
+     - make signoff --record on the ir1 layouts, stopped after the bank: both bank sign-offs SIGNOFF PASS, but the bank die was 134.190 um high against the released 134.460 (one row lower, from the smaller netlist); record taken back
+     - +140.8 (900 MHz), +29.8 (1 GHz)
+     - 0
+     - +9.3 (FF)
+     - 
+     - 
+     - 18,310 placed
+     - 
+     - `1 GHz grade`_
+   * - fp1
+     - all, both revisions
+     - bank keeps the released core, top pins put back on their released shapes; own floorplan check against release 1.1: 0 differences at bank, base and ECO (589 pin differences on the ir1 top before the fix)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 18,549 bank, 29,744 top placed
+     - 52.8% start
+     - `1 GHz grade`_
+   * - rec2
+     - bank, both grades
+     - whole record runs side by side: SIGNOFF PASS for vds_bank and vds_bank_1ghz; static drop 0.458% and 0.509%; the top and ECO whole runs started after were stopped before their verdicts (900 MHz tops fail gatesim reset_both, a bench watch that opens before the reset)
+     - +153.5 (900 MHz), +42.5 (1 GHz)
+     - 0
+     - +9.5 (FF)
+     - 
+     - pass
+     - 18,549 placed
+     - 
+     - `1 GHz grade`_
+   * - p1
+     - ECO
+     - sign-off --only timing of the rebuilt ECO at 1 GHz: 8 of 8 pass; the layout tool read -19.3 ps on an output that sign-off reads at +40.0 ps
+     - +15.2 (1 GHz)
+     - 0
+     - +6.8 (FF)
+     - 
+     - 
+     - 29,744 placed
+     - 
+     - `1 GHz grade`_
+   * - fig1
+     - top, both revisions, both grades
+     - figure record runs (bench, size, placement, routing, power, timing, goals): 14 of 14 pass at each of the four configurations; runs/signoff.csv renewed
+     - +148.0 and +37.0 base, +126.2 and +15.2 ECO (900 MHz, 1 GHz)
+     - 0
+     - +6.8 (FF)
+     - 
+     - 
+     - 29,744 placed
+     - 5,417 um2
+     - `1 GHz grade`_
 
 .. _Bank placement: bank_placement.rst
 .. _Top placement: top_placement.rst

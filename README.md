@@ -83,21 +83,42 @@ The work after release 1.1 adds a 1 GHz speed grade of both revisions: clk at 1.
 their absolute delays, and one layout per revision that is signed off under both grades' limits
 (`vds_bank_1ghz`, `manisa_vds_1ghz` and `manisa_vds_eco_1ghz` beside the 900 MHz configurations). The
 constraints of both grades come from one source, since each mode's file takes the period from
-`constraints/clk_900mhz.sdc` or `constraints/clk_1ghz.sdc`. The layout flow now closes every level at
-1.000 ns. The specification's section "1 GHz grade" describes the grade, and
-[runs/grade_1ghz.rst](runs/grade_1ghz.rst) records its runs.
+`constraints/clk_900mhz.sdc` or `constraints/clk_1ghz.sdc`. The layout flow closes every level at 1.000 ns.
+The specification's section "1 GHz grade" describes the grade, and [runs/grade_1ghz.rst](runs/grade_1ghz.rst)
+records its runs.
 
-The first layouts at 1.000 ns (run g1, `--only timing` under the 1 GHz configurations) pass sign-off's
-timing checks at every level: setup at SS +64.7 ps (bank), +34.8 ps (base top) and +17.3 ps (ECO, on
-`m_feat_tready` at its 580 ps east budget), hold at FF +9.7 ps at each. SLVT rose to 4.38% of the bank's cells
-and 1.59% of the top's. The own clock script reads 497.5 to 562.6 ps of flat insertion (skew 65.1 ps) on these
-layouts. A whole 900 MHz sign-off of the g1 bank then failed static IR drop alone (1.023% against the bank's 1.0%),
-because twelve BUFx12 macro clock buffers sat packed in the bank's bottom rows. The tree stage now spreads
-them (run ir1): 0.798% at 900 MHz and 0.887% at 1 GHz against 0.9%, with setup at 1 GHz +29.8 ps. The top
-and ECO have not been laid out again on that bank, and the whole sign-off of either grade, the record runs
-and the release run are still to come, so the figures below remain release 1.1's, and main is not signed off
-until the release run of the grade.
-Open items now stand in `tb/pending` (empty), since the testbench and its list are locked.
+**Release 1.2 is not made: main is not signed off at either grade.** No release run of the grade has been
+made, and the 900 MHz tops fail one gate simulation run (below), which `tb/pending` lists. The figures in
+the table after this section remain release 1.1's.
+
+State of the rebuilt layouts (commit eaca095 and later):
+
+- Every level keeps release 1.1's outline, macro places, channels and signal pins. Two changes of the grade
+  had moved them without any check failing: the bank's floorplan sized its core from the netlist, so the
+  smaller 1 GHz netlist made the bank one row (0.27 um) lower and shifted the top's north banks; and the
+  top's pin placer chose places by the netlist, which moved 589 of 737 top pins along their edges. The bank
+  now keeps the released core, the top puts every signal pin back on its released shape, and a new own
+  check compares each level's die, macros and pins with release 1.1's layout (0 differences at the bank,
+  the base and the ECO; CI runs it on the placed levels).
+- The bank signs off whole at both grades (rec2): SIGNOFF PASS for `vds_bank` and `vds_bank_1ghz`, setup at
+  SS +153.5 and +42.5 ps, hold at FF +9.5 ps, static drop 0.458% and 0.509% (limits 1.0% and 0.9%), power
+  35.3 and 39.2 mW.
+- The tops' figure checks pass at both grades (fig1, 14 checks each): setup at SS +148.0 ps (base, 900 MHz),
+  +37.0 ps (base, 1 GHz), +126.2 ps (ECO, 900 MHz) and +15.2 ps (ECO, 1 GHz, on `m_feat_tready` at its 580 ps
+  east budget); hold at FF +6.8 ps; power 167.4 mW and 185.6 mW. The ECO's routed netlist is proved
+  equivalent. Whole runs of the tops were stopped before their verdicts (grade record, rec2); what they
+  judged passed but for one item.
+- That item: gate simulation of the final netlist at 900 MHz, run reset_both, from seed 1 and all ones, at
+  the base and the ECO. The testbench's map latency watch opens at one clk edge after its random phase and
+  before `rst_n` falls, and judges a design that has never been reset; the random scan data of that phase
+  leaves this netlist writing a map word at that edge. A scratch copy of the testbench that keeps the watch
+  off until the core reset has acted passes seeds 1 to 3 and all ones. The testbench is locked, so the two
+  items stand in `tb/pending` with that reason, although no 900 MHz item may be open in this release; the
+  design was not changed to dodge the run.
+- `runs/signoff.csv` holds the figures of all six configurations on these layouts, as the record check of a
+  release run needs. Not yet run on these layouts: the whole sign-off of the 1 GHz ECO, DRC of the 900 MHz
+  tops, the faults check of the tops, the hand-off, and `make signoff` itself, whose two-grade schedule has
+  not been timed.
 
 ## Targets and measured results
 
