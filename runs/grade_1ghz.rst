@@ -368,3 +368,12 @@ register's clock gate at the ECO; the worst hold at FF is ``pwdata[10]`` to
 ``u_apb.staging_probe_limit[2]`` (``pclk``). The SRAMs take 160.9 mW of the
 900 MHz power and 178.5 mW of the 1 GHz power. The ECO's routed netlist was
 proved equivalent again (eqcheck, exit 0, 28 s).
+
+Pictures of the rebuilt layouts (commit 87c18dd's flow, drawn by
+``flow/routed_picture.tcl`` and scaled down with ImageMagick):
+``grade_1ghz_vds_bank.png``, ``grade_1ghz_manisa_vds.png``,
+``grade_1ghz_manisa_vds_eco.png`` and ``grade_1ghz_manisa_vds_eco_corner.png``
+(the ECO's northeast corner with the feature pins on the east edge).
+
+.. image:: grade_1ghz_manisa_vds.png
+   :width: 600
