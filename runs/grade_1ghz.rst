@@ -259,8 +259,8 @@ Rebuilt layouts and record runs (rec2, fig1)
 With the released outline and pins (commits 0ccab14 and 87c18dd) every level
 was laid out again. The own floorplan check finds 0 differences from release
 1.1 at the bank, the base top and the ECO (497, 745 and 745 items). The ECO
-changes 271 cells (3 removed, 6 resized, 262 moved), and its [frozen] list was
-written again (265 entries).
+changes 267 cells (0 added, 0 removed, 9 resized, 265 moved, by the own cell
+check), and its [frozen] list was written again (265 entries).
 
 ``make signoff SIGNOFF_ARGS=--record`` (rec2) then signed off the bank at both
 grades, side by side on four cores each, and both passed whole:
@@ -368,6 +368,32 @@ register's clock gate at the ECO; the worst hold at FF is ``pwdata[10]`` to
 ``u_apb.staging_probe_limit[2]`` (``pclk``). The SRAMs take 160.9 mW of the
 900 MHz power and 178.5 mW of the 1 GHz power. The ECO's routed netlist was
 proved equivalent again (eqcheck, exit 0, 28 s).
+
+Own checks on the rebuilt layouts (own1)
+----------------------------------------
+
+``make own-bank``, ``make own-top`` and ``make eco-own`` on the rebuilt
+layouts, with sign-off's netlists and extraction of rec2 (bank) and fig1
+(tops): every check passes at every level, flat timing at both grades.
+
+=============================== ================== ================== ==================
+check                           bank               base top           ECO
+=============================== ================== ================== ==================
+flat setup SS, 900 MHz / 1 GHz  +153.5 / +42.5 ps  +148.0 / +37.0 ps  +130.9 / +19.9 ps
+flat hold FF (both grades)      +9.5 ps            +6.8 ps            +6.8 ps
+clock insertion SS, skew        236.0 to 261.5 ps, 482.8 to 555.7 ps  the same tree
+                                25.5 ps            flat, 72.9 ps
+SLVT share                      1.41%              1.91%              1.92%
+release 1.1 floorplan           0 differences      0 differences      0 differences
+scan shift                      12 chains, pass    64 chains, 0       64 chains, 0
+                                                   mismatches         mismatches
+ECO cells, flops, pins                                                267 changed, no new
+                                                                      flop, pins in order
+=============================== ================== ================== ==================
+
+The grade cost SLVT: release 1.1 had 0.13% at the bank and 0.71% at the top.
+The flat skew grew from 47.9 ps (release 1.1) to 72.9 ps; the cause was not
+looked for (limit 100 ps).
 
 Pictures of the rebuilt layouts (commit 87c18dd's flow, drawn by
 ``flow/routed_picture.tcl`` and scaled down with ImageMagick):
