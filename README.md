@@ -108,6 +108,10 @@ State of the rebuilt layouts (commit eaca095 and later):
   east budget); hold at FF +6.8 ps; power 167.4 mW and 185.6 mW. The ECO's routed netlist is proved
   equivalent. Whole runs of the tops were stopped before their verdicts (grade record, rec2); what they
   judged passed but for one item.
+- Every own script passes on the rebuilt layouts at both grades (own1): flat setup at SS +37.0 ps (base) and
+  +19.9 ps (ECO) at 1 GHz, flat hold at FF +6.8 ps, flat clock insertion 482.8 to 555.7 ps with 72.9 ps of
+  skew, scan shift and the release 1.1 floorplan comparison clean. The grade cost SLVT: 1.41% of the bank's
+  cells (release 1.1: 0.13%) and 1.91% of the top's (0.71%), against 25%.
 - That item: gate simulation of the final netlist at 900 MHz, run reset_both, from seed 1 and all ones, at
   the base and the ECO. The testbench's map latency watch opens at one clk edge after its random phase and
   before `rst_n` falls, and judges a design that has never been reset; the random scan data of that phase
