@@ -403,3 +403,24 @@ Pictures of the rebuilt layouts (commit 87c18dd's flow, drawn by
 
 .. image:: grade_1ghz_manisa_vds.png
    :width: 600
+
+Checks completed after the stop (whole1)
+========================================
+
+What the stopped whole runs had left out was run on the same layouts:
+
+- ``manisa_vds_eco_1ghz`` whole (``signoff run``, four cores, 3,808 s, 13.0
+  GB): **SIGNOFF PASS**, 31 passed (antenna, rebuilt and faults not
+  applicable); the record check passed 20 of 20 against ``runs/signoff.csv``.
+  Static drop VDD 2.042% at ``u_bank1`` and VSS 1.994% against the top's 2.1%
+  share at 1 GHz: the review's estimate of about 2.04% held, with 0.06% left.
+- DRC of the base top and of the ECO (``--only drc``, one GDS for both
+  grades): pass at each (2,933 s on three cores and 1,591 s on eight).
+- ``make handoff`` on the rebuilt layouts: the views of both revisions were
+  built and checked, with Liberty and SDC for each grade; the ECO's SDCs time
+  with four reference pins, functional setup +131.4 ps (900 MHz) and +20.4 ps
+  (1 GHz) at the slow corner, hold +29.5 ps.
+
+Still not run on these layouts: the faults check of the two base tops, and a
+whole run of ``manisa_vds`` and ``manisa_vds_eco`` at 900 MHz, which would
+fail on the listed gate simulation item alone as far as their checks have run.

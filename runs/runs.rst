@@ -486,6 +486,17 @@ their slacks are estimates. Cell counts leave out taps, end caps and fill.
      - 29,744 placed
      - 5,417 um2
      - `1 GHz grade`_
+   * - whole1
+     - top, both revisions
+     - manisa_vds_eco_1ghz whole run SIGNOFF PASS (31 passed, record 20 of 20; static drop 2.042% of 2.1%); DRC of the base and ECO GDS pass; hand-off of both revisions at both grades built and checked
+     - +15.2 ECO (1 GHz)
+     - 0
+     - +6.8 (FF)
+     - 
+     - pass
+     - 29,744 placed
+     - 
+     - `1 GHz grade`_
 
 .. _Bank placement: bank_placement.rst
 .. _Top placement: top_placement.rst

@@ -120,9 +120,11 @@ State of the rebuilt layouts (commit eaca095 and later):
   items stand in `tb/pending` with that reason, although no 900 MHz item may be open in this release; the
   design was not changed to dodge the run.
 - `runs/signoff.csv` holds the figures of all six configurations on these layouts, as the record check of a
-  release run needs. Not yet run on these layouts: the whole sign-off of the 1 GHz ECO, DRC of the 900 MHz
-  tops, the faults check of the tops, the hand-off, and `make signoff` itself, whose two-grade schedule has
-  not been timed.
+  release run needs. Since then `manisa_vds_eco_1ghz` passed a whole run (SIGNOFF PASS, 31 checks, record 20
+  of 20; static drop 2.042% against the top's 2.1% share at 1 GHz), DRC passed on the base and ECO GDS, and
+  the hand-off views of both revisions were built and checked with Liberty and SDC for each grade (grade
+  record, whole1). Not yet run on these layouts: the faults check of the base tops, and `make signoff`
+  itself, whose two-grade schedule has not been timed end to end.
 
 ## Targets and measured results
 
