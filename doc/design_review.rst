@@ -472,7 +472,8 @@ that it covers stay open until then. No release run of the grade has been made y
        repairs close the ready's cone before the ECO runs; a registered ready
        would go to review before its RTL if that failed.
      - eco-g1: +17.3 ps at SS on the ECO's 580 ps east budget, no RTL change;
-       the release run's ``manisa_vds_eco_1ghz``
+       whole1: ``manisa_vds_eco_1ghz`` SIGNOFF PASS on the rebuilt layouts,
+       +15.2 ps on the same path; the release run not yet made
    * - A 900 MHz miss parked in the open list
      - The locked row ``*`` admits any item, so a grade change that cost the
        map latency (12 to 15 cycles against 14) would leave every run OPEN and
@@ -496,7 +497,9 @@ that it covers stay open until then. No release run of the grade has been made y
        cores each, the layout and own checks of the other levels on the
        remaining cores, and never more than two top sign-offs at once. The
        record runs of the six configurations come before the release run.
-     - the release run's step table (time and memory by step); not yet run
+     - open: make signoff has not been run end to end; measured parts: the
+       bank's two sign-offs side by side 1,144 s and 4.3 GB each (rec2), a
+       whole 1 GHz ECO sign-off 3,808 s and 13.0 GB on four cores (whole1)
    * - The 1 GHz limits kept the 900 MHz SRAM power
      - SRAM power rises with the clock. With the 900 MHz macro figures the
        top's drop would read about 1.94%; scaled (93.3 mW of macros) about
@@ -504,8 +507,8 @@ that it covers stay open until then. No release run of the grade has been made y
      - high
      - The 1 GHz limits take 3.333 mW per 256x128 and 4.444 mW per 2048x39
        and share the 3% per rail as 2.1% (top) and 0.9% (bank).
-     - power and ir of ``vds_bank_1ghz`` and ``manisa_vds_1ghz`` in the
-       release run; not yet run
+     - rec2: ``vds_bank_1ghz`` 0.509% of 0.9%; whole1:
+       ``manisa_vds_eco_1ghz`` 2.042% of 2.1%; the release run not yet made
    * - Two copies of the ECO's generated exceptions
      - ``make eco`` rewrote the [frozen] list in one configuration; the list
        changed from 273 to 262 entries between releases, and the frozen check
@@ -515,8 +518,9 @@ that it covers stay open until then. No release run of the grade has been made y
      - Both ECO configurations include one file with the [frozen] table,
        which ``make eco`` writes and ``make signoff`` compares with the
        committed one.
-     - eco-g1 wrote the list (262 cells); the frozen check of both ECO
-       configurations in the release run
+     - eco-g1 wrote the list (262 cells); the rebuilt ECO wrote it again (265);
+       the frozen check passed in ``manisa_vds_eco`` (rec2, stopped run) and
+       ``manisa_vds_eco_1ghz`` (whole1); the release run not yet made
 
 One more finding came from the record runs of the grade, not from the review:
 
