@@ -421,6 +421,16 @@ What the stopped whole runs had left out was run on the same layouts:
   with four reference pins, functional setup +131.4 ps (900 MHz) and +20.4 ps
   (1 GHz) at the slow corner, hold +29.5 ps.
 
-Still not run on these layouts: the faults check of the two base tops, and a
-whole run of ``manisa_vds`` and ``manisa_vds_eco`` at 900 MHz, which would
-fail on the listed gate simulation item alone as far as their checks have run.
+- ``manisa_vds_1ghz`` whole (ten jobs on twelve cores, 1,646 s, 14.6 GB):
+  **SIGNOFF PASS**, 31 passed (frozen, antenna and rebuilt not applicable);
+  the faults check caught both project faults (the map write delay and the
+  repeated drain start), the record check passed 20 of 20, static drop 2.042%
+  of 2.1%.
+
+So four of the six configurations now have a whole SIGNOFF PASS on these
+layouts: ``vds_bank``, ``vds_bank_1ghz``, ``manisa_vds_1ghz`` and
+``manisa_vds_eco_1ghz``. Not run whole on
+these layouts: ``manisa_vds`` and ``manisa_vds_eco`` at 900 MHz, which failed
+only the listed gate simulation item as far as their stopped runs went, with
+DRC passed since; the faults check of ``manisa_vds`` at 900 MHz (same RTL and
+bench as at 1 GHz). No run was made with ``--release``.

@@ -488,8 +488,8 @@ their slacks are estimates. Cell counts leave out taps, end caps and fill.
      - `1 GHz grade`_
    * - whole1
      - top, both revisions
-     - manisa_vds_eco_1ghz whole run SIGNOFF PASS (31 passed, record 20 of 20; static drop 2.042% of 2.1%); DRC of the base and ECO GDS pass; hand-off of both revisions at both grades built and checked
-     - +15.2 ECO (1 GHz)
+     - manisa_vds_1ghz and manisa_vds_eco_1ghz whole runs SIGNOFF PASS (31 passed each, record 20 of 20, faults caught at the base; static drop 2.042% of 2.1%); DRC of the base and ECO GDS pass; hand-off of both revisions at both grades built and checked
+     - +37.0 base, +15.2 ECO (1 GHz)
      - 0
      - +6.8 (FF)
      - 

@@ -120,10 +120,12 @@ State of the rebuilt layouts (commit eaca095 and later):
   items stand in `tb/pending` with that reason, although no 900 MHz item may be open in this release; the
   design was not changed to dodge the run.
 - `runs/signoff.csv` holds the figures of all six configurations on these layouts, as the record check of a
-  release run needs. Since then `manisa_vds_eco_1ghz` passed a whole run (SIGNOFF PASS, 31 checks, record 20
-  of 20; static drop 2.042% against the top's 2.1% share at 1 GHz), DRC passed on the base and ECO GDS, and
+  release run needs. Since then `manisa_vds_1ghz` and `manisa_vds_eco_1ghz` passed whole runs (SIGNOFF PASS,
+  31 checks each, record 20 of 20, both project faults caught at the base; static drop 2.042% against the
+  top's 2.1% share at 1 GHz), so every 1 GHz configuration and `vds_bank` are signed off whole on these
+  layouts, though not with `--release`; DRC passed on the base and ECO GDS, and
   the hand-off views of both revisions were built and checked with Liberty and SDC for each grade (grade
-  record, whole1). Not yet run on these layouts: the faults check of the base tops, and `make signoff`
+  record, whole1). Not yet run on these layouts: whole runs of the two 900 MHz tops, and `make signoff`
   itself, whose two-grade schedule has not been timed end to end.
 
 ## Targets and measured results
