@@ -338,6 +338,42 @@ testbench is locked, so the two items stand in ``tb/pending`` with this
 reason, against the rule that no 900 MHz item be listed other than a 'tool:'
 row; neither the design nor the layout was changed to dodge the run.
 
+The reset run from many starts (seeds1)
+---------------------------------------
+
+Sign-off's gate simulation runs each test from seeds 1, 2 and 3 and from all
+ones. To see whether the failing edge belongs to the grade's layouts or to the
+testbench, ``tests/reset_seeds.sh`` ran the locked testbench's reset_both test
+from 25 starts (seeds 1 to 24 and all ones) at both periods, on the final
+netlists of release 1.1 (the bench binaries that release run rel3 built) and
+on those of the rebuilt layouts (the binaries of whole1). A bench binary
+carries sign-off's probe of the stated clock, which only observes; the
+period is the testbench's ``period_ns`` argument. Every failing start failed
+at the map watch's one edge before ``rst_n`` falls, with "written for child
+N, but only 0 children are in"; every other start passed.
+
+====================== ============================ ============================
+final netlist          900 MHz (1.111 ns)           1 GHz (1.000 ns)
+====================== ============================ ============================
+release 1.1, base      0 of 25 fail                 9 of 25 fail (seed 1 among
+                                                    them: ``u_map0`` word 0x010)
+release 1.1, ECO       0 of 25                      7 of 25
+rebuilt base           3 of 25 (seeds 1, 18, ones:  2 of 25 (seeds 11, 18)
+                       ``u_map1`` word 0x123)
+rebuilt ECO            3 of 25 (the same starts)    2 of 25 (the same starts)
+====================== ============================ ============================
+
+So release 1.1's own netlists fail the same run at 1 GHz from seed 1, which
+sign-off runs: no layout of either release passes this run at both periods
+for certain, and which starts fail moves with the netlist and the period. The
+random phase drives every input, ``s_child_tvalid`` and ``scan_en``
+included, with ``rst_n`` high; the design, in whatever state that leaves, may
+still be writing map words when the watch opens about 40 cycles after the
+inputs stop, and whether a write falls on that one edge changes with the
+netlist (the scan chains' order) and the period. The
+design was not changed; the two rows of ``tb/pending`` stand, and the
+testbench change above is the fix.
+
 Figure record runs (fig1)
 -------------------------
 

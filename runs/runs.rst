@@ -497,6 +497,17 @@ their slacks are estimates. Cell counts leave out taps, end caps and fill.
      - 29,744 placed
      - 
      - `1 GHz grade`_
+   * - seeds1
+     - top, both revisions
+     - gate simulation of the locked testbench's reset_both test from 25 starts at both periods (tests/reset_seeds.sh): release 1.1's final netlists fail 0 of 25 at 900 MHz and 9 (base) and 7 (ECO) of 25 at 1 GHz, seed 1 among them; the rebuilt netlists fail 3 and 2 of 25; every failure at the map watch's edge before rst_n falls
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `1 GHz grade`_
 
 .. _Bank placement: bank_placement.rst
 .. _Top placement: top_placement.rst
