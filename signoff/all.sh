@@ -57,10 +57,13 @@ signoff_level() {
   fi
 }
 
-# $1 step prefix, $2 configuration without the grade: both grades' sign-offs side by side
+# $1 step prefix, $2 configuration without the grade: both grades' sign-offs side by side. Their process ids go
+# to grade_jobs, which the level waits for by name: a bare wait would also wait for the memory sampler.
 both_grades() {
   signoff_level "$1-signoff" "signoff/$2.toml" "$GRADE_CPUS_900mhz" &
+  grade_jobs=$!
   signoff_level "$1-signoff-1ghz" "signoff/$2_1ghz.toml" "$GRADE_CPUS_1ghz" &
+  grade_jobs="$grade_jobs $!"
 }
 
 skipped() {
@@ -73,6 +76,7 @@ export OWN_CPUS=$OTHER_CPUS CPUS=$OTHER_CPUS ECO_CPUS=$OTHER_CPUS
 # BANK
 # The top's levels check reads the bank's runs of both grades, so they end before the top's sign-offs start.
 # Each level's own checks read the files of its sign-off run, so they follow it.
+grade_jobs=
 bank_built=0
 top_built=0
 eco_built=0
@@ -89,7 +93,7 @@ if [ $bank_built = 1 ]; then
       step eco-except git diff --exit-code -- signoff/manisa_vds_eco_common.toml
     fi
   fi
-  wait
+  wait $grade_jobs
 else
   skipped bank "the bank was not laid out"
 fi
@@ -98,7 +102,7 @@ fi
 if [ $top_built = 1 ]; then
   both_grades top manisa_vds
   [ $bank_built = 1 ] && step bank-own $MAKE --no-print-directory own-bank
-  wait
+  wait $grade_jobs
 else
   skipped top "the base top was not laid out"
 fi
@@ -108,7 +112,7 @@ if [ $eco_built = 1 ]; then
   both_grades eco manisa_vds_eco
   [ $top_built = 1 ] && step top-own $MAKE --no-print-directory own-top
   step eco-equiv $MAKE --no-print-directory eco-equiv EQUIV_WALL=${ECO_EQUIV_WALL:-2400} EQUIV_CPUS=12-14
-  wait
+  wait $grade_jobs
   step eco-own $MAKE --no-print-directory eco-own
 else
   skipped eco "the ECO revision was not laid out"
