@@ -36,7 +36,13 @@ step() {
   echo "== $name: $*"
   /usr/bin/time -f "%e %M" -o build/signoff/$name.time "$@" > build/signoff/$name.log 2>&1
   local status=$?
-  read -r seconds kilobytes < build/signoff/$name.time || { seconds=0; kilobytes=0; }
+  # time's last line holds the figures; a command that fails adds a line ahead of it
+  local seconds= kilobytes=
+  read -r seconds kilobytes < <(tail -n 1 "build/signoff/$name.time" 2>/dev/null)
+  if ! [[ $seconds =~ ^[0-9]+(\.[0-9]+)?$ && $kilobytes =~ ^[0-9]+$ ]]; then
+    printf '%-14s FAIL time and memory not read from build/signoff/%s.time\n' "$name" "$name" | tee -a "$STEPS"
+    return 1
+  fi
   printf '%-14s %s %8.0f s %6.1f GB\n' "$name" "$([ $status -eq 0 ] && echo pass || echo FAIL)" \
     "$seconds" "$(echo "$kilobytes / 1048576" | bc -l)" | tee -a "$STEPS"
   return $status
