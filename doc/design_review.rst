@@ -449,8 +449,9 @@ Review of the 1 GHz grade plan
 The plan for a 1 GHz grade of both revisions (specification, 1 GHz grade) was
 reviewed against the requirements, the grade's limits and release 1.1's
 records. Five findings remained. Each row names its fix and the run that
-covers it; the release run of the grade has not been made yet, so the rows
-that it covers stay open until then. No release run of the grade has been made yet.
+covers it. The release run of the grade, rel12b, signed off the bank and the
+1 GHz tops with ``--release`` and failed the 900 MHz tops on one listed gate
+simulation item (second row), so release 1.2 is not made.
 
 .. list-table::
    :header-rows: 1
@@ -473,7 +474,8 @@ that it covers stay open until then. No release run of the grade has been made y
        would go to review before its RTL if that failed.
      - eco-g1: +17.3 ps at SS on the ECO's 580 ps east budget, no RTL change;
        whole1: ``manisa_vds_eco_1ghz`` SIGNOFF PASS on the rebuilt layouts,
-       +15.2 ps on the same path; the release run not yet made
+       +15.2 ps on the same path; rel12b: ``manisa_vds_eco_1ghz`` SIGNOFF
+       PASS with ``--release``, +15.2 ps
    * - A 900 MHz miss parked in the open list
      - The locked row ``*`` admits any item, so a grade change that cost the
        map latency (12 to 15 cycles against 14) would leave every run OPEN and
@@ -484,9 +486,11 @@ that it covers stay open until then. No release run of the grade has been made y
        or the bench.
      - open: tb/pending was empty until commit eaca095, which lists the
        900 MHz tops' reset_both gate simulation (a watch of the locked
-       testbench that opens before the reset, run grade record fig1), so
-       the release run cannot pass the 900 MHz tops until the testbench is
-       mended
+       testbench that opens before the reset, run grade record fig1).
+       Release 1.1's own netlists fail that run at 1 GHz from seed 1
+       (seeds1). rel12b: SIGNOFF FAIL at ``manisa_vds`` and
+       ``manisa_vds_eco`` on that item alone, as the rule means; it waits
+       for the testbench to be mended
    * - The release run does not fit a session
      - Rel3 took 122 minutes in series; three more sign-offs (about 641,
        2,024 and 1,982 s) make about 200 minutes before the 1 GHz own scripts
@@ -497,9 +501,9 @@ that it covers stay open until then. No release run of the grade has been made y
        cores each, the layout and own checks of the other levels on the
        remaining cores, and never more than two top sign-offs at once. The
        record runs of the six configurations come before the release run.
-     - open: make signoff has not been run end to end; measured parts: the
-       bank's two sign-offs side by side 1,144 s and 4.3 GB each (rec2), a
-       whole 1 GHz ECO sign-off 3,808 s and 13.0 GB on four cores (whole1)
+     - rel12b: 186 minutes, at most 35.5 GB in use, time and memory by
+       step in the release record; its first attempt rel12a hung on a bare
+       ``wait`` (fixed in b2ed758)
    * - The 1 GHz limits kept the 900 MHz SRAM power
      - SRAM power rises with the clock. With the 900 MHz macro figures the
        top's drop would read about 1.94%; scaled (93.3 mW of macros) about
@@ -508,7 +512,8 @@ that it covers stay open until then. No release run of the grade has been made y
      - The 1 GHz limits take 3.333 mW per 256x128 and 4.444 mW per 2048x39
        and share the 3% per rail as 2.1% (top) and 0.9% (bank).
      - rec2: ``vds_bank_1ghz`` 0.509% of 0.9%; whole1:
-       ``manisa_vds_eco_1ghz`` 2.042% of 2.1%; the release run not yet made
+       ``manisa_vds_eco_1ghz`` 2.042% of 2.1%; rel12b: 0.509% and 2.042% at
+       1 GHz, ir passed at all six configurations
    * - Two copies of the ECO's generated exceptions
      - ``make eco`` rewrote the [frozen] list in one configuration; the list
        changed from 273 to 262 entries between releases, and the frozen check
@@ -520,7 +525,9 @@ that it covers stay open until then. No release run of the grade has been made y
        committed one.
      - eco-g1 wrote the list (262 cells); the rebuilt ECO wrote it again (265);
        the frozen check passed in ``manisa_vds_eco`` (rec2, stopped run) and
-       ``manisa_vds_eco_1ghz`` (whole1); the release run not yet made
+       ``manisa_vds_eco_1ghz`` (whole1); rel12b: the rebuild wrote the
+       committed list (eco-except pass) and the frozen check passed at both
+       ECO configurations
 
 One more finding came from the record runs of the grade, not from the review:
 
@@ -541,6 +548,8 @@ One more finding came from the record runs of the grade, not from the review:
        starting utilisation both still held.
      - high
      - The bank keeps release 1.1's core and fails if the sizing asks for
-       more; an own check compares every level's die, macros, signal pins
-       and the top's clock root with release 1.1's layout.
-     - fp1 (the check on the rebuilt layouts); the release run's own checks
+       more; an own check compares every level's die, macros and signal
+       pins (the clk pin, the tree's entry, among them) with release 1.1's
+       layout. The tree's root buffer is not compared.
+     - fp1 (the check on the rebuilt layouts); rel12b's own checks: 0
+       differences at the bank, the base and the ECO

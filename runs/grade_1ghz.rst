@@ -247,8 +247,8 @@ feature pins from the base's order, so its east pins follow.
 The bank's floorplan now keeps the released core (158.328 x 132.300 um) and
 fails if the 53% sizing ever asks for more (commit 0ccab14); the 1 GHz
 netlist starts at 52.8%. An own check now compares each level's die, macro
-places and orientations, signal pins and, at the top, the clock root with
-release 1.1's layout (``signoff/own/released_floorplan.py``, tables in
+places and orientations and signal pins (``clk``, the tree's entry, among
+them; not the tree's root buffer) with release 1.1's layout (``signoff/own/released_floorplan.py``, tables in
 ``signoff/own/released/``, written from a rebuild of commit 7097130). The g1
 layouts came from the same 1 GHz netlist as ir1's, so they had the lower bank
 too; the figures of g1 and ir1 stand as records of those layouts.
@@ -470,3 +470,17 @@ these layouts: ``manisa_vds`` and ``manisa_vds_eco`` at 900 MHz, which failed
 only the listed gate simulation item as far as their stopped runs went, with
 DRC passed since; the faults check of ``manisa_vds`` at 900 MHz (same RTL and
 bench as at 1 GHz). No run was made with ``--release``.
+
+The release run (rel12b)
+========================
+
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit
+b2ed758 rebuilt every level and gave SIGNOFF PASS with ``--release`` for
+``vds_bank``, ``vds_bank_1ghz``, ``manisa_vds_1ghz`` and
+``manisa_vds_eco_1ghz``, and SIGNOFF FAIL for ``manisa_vds`` and
+``manisa_vds_eco`` on the listed reset_both gate simulation item alone (30
+passed each). Every figure equals the rec2, fig1 and own1 figures above, since
+the flow did not change between them. 186 minutes, at most 35.5 GB in use.
+Verdicts, steps and the before-and-after table against release 1.1 are in
+the release record (Release 1.2). Release 1.2 is not made.
+

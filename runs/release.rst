@@ -2,6 +2,146 @@
 Releases
 ========
 
+Release 1.2 (not made)
+======================
+
+Release 1.2 would add the 1 GHz grade (specification, 1 GHz grade): each
+revision's one layout, closed at 1.000 ns, signed off with ``--release``
+under both grades' configurations. It is not made: both 900 MHz tops fail
+one gate simulation item, which the locked testbench causes and which the
+release may not list (below). Release 1.1 stays the signed-off release.
+
+Run rel12b cloned commit b2ed758 into an empty checkout (``build/`` a link to
+an empty folder) and ran::
+
+    make signoff SIGNOFF_ARGS=--release
+
+with the two-grade schedule of ``signoff/all.sh``: each level's two sign-offs
+side by side on four cores each (cores 0-3 and 4-7, four jobs each), layouts
+and own checks on cores 8-11, the ECO's proof on 12-14.
+
+Verdicts of rel12b
+------------------
+
+========================= ====================================================
+configuration             verdict (last line of the sign-off run)
+========================= ====================================================
+``vds_bank``              SIGNOFF PASS vds_bank: 29 passed; not applicable:
+                          frozen, antenna, rebuilt, levels, faults
+``vds_bank_1ghz``         SIGNOFF PASS vds_bank_1ghz: 29 passed; not
+                          applicable: frozen, antenna, rebuilt, levels, faults
+``manisa_vds``            SIGNOFF FAIL manisa_vds (not signed off): 30
+                          passed; failed: gatesim; not applicable: frozen,
+                          antenna, rebuilt
+``manisa_vds_1ghz``       SIGNOFF PASS manisa_vds_1ghz: 31 passed; not
+                          applicable: frozen, antenna, rebuilt
+``manisa_vds_eco``        SIGNOFF FAIL manisa_vds_eco (not signed off): 30
+                          passed; failed: gatesim; not applicable: antenna,
+                          rebuilt, faults
+``manisa_vds_eco_1ghz``   SIGNOFF PASS manisa_vds_eco_1ghz: 31 passed; not
+                          applicable: antenna, rebuilt, faults
+========================= ====================================================
+
+The gatesim item that fails at both 900 MHz tops is the one that
+``tb/pending`` lists: the reset_both run of the final netlist from seed 1 and
+from all ones, at the testbench's map latency watch, which opens at one clk
+edge after the random phase and before ``rst_n`` falls. With ``--release``
+nothing may be open, so the listed item fails the run. Every other gate
+simulation item passed (19 of 20 at each). Release 1.1's own final netlists
+fail the same run at 1 GHz from seed 1 (run seeds1, 1 GHz grade record), so
+the fix is the testbench's, which is locked.
+
+Both faults of the project were caught at both base configurations; the
+record check passed at every level against ``runs/signoff.csv`` (written by
+rec2 and fig1 on the same layouts); the ECO's frozen check passed with the 265
+listed changes at both grades. Every own script passed at both grades, eqcheck
+proved the ECO's routed netlist equivalent (exit 0, 34 s), and the hand-off
+views of both revisions were built and checked with Liberty and SDC for each
+grade (ECO functional SDC at the slow corner: setup +131.4 ps at 900 MHz and
++20.4 ps at 1 GHz, hold +29.5 ps). ``make signoff`` ended with
+``make signoff: failed: eco-signoff top-signoff``.
+
+Steps of rel12b
+---------------
+
+``build/signoff_steps.txt`` of rel12b (wall time, largest process's memory).
+The two failed sign-off steps were printed as 0 s by that commit's script,
+since their time files open with the exit status line; the figures below are
+read from those files' last lines (fixed in commit a2dc1f3).
+
+================== ====== ======= ======= ==============================
+step               result time    memory  runs beside
+================== ====== ======= ======= ==============================
+bank-layout        pass      97 s  0.9 GB
+bank-signoff       pass    1300 s  4.3 GB bank-signoff-1ghz, top-layout,
+                                          eco-layout
+bank-signoff-1ghz  pass    1321 s  4.3 GB
+top-layout         pass     343 s  1.8 GB
+eco-layout         pass     213 s  1.7 GB
+eco-except         pass       0 s  0.0 GB
+top-signoff        FAIL    3722 s 10.7 GB top-signoff-1ghz, bank-own
+top-signoff-1ghz   pass    3773 s 10.5 GB
+bank-own           pass     251 s  0.6 GB
+eco-signoff        FAIL    3869 s 12.9 GB eco-signoff-1ghz, top-own,
+                                          eco-equiv
+eco-signoff-1ghz   pass    3891 s 15.3 GB
+top-own            pass    1736 s  2.0 GB
+eco-equiv          pass      36 s  0.6 GB
+eco-own            pass    1635 s  2.0 GB after the ECO's sign-offs
+handoff            pass     495 s  1.3 GB
+================== ====== ======= ======= ==============================
+
+Whole run: 186 minutes, at most 35.5 GB in use (sampled every 10 s), within
+the plan's 4 hours and 40 GB. Two top sign-offs side by side took about 26 GB
+with their tools; on four cores each a top sign-off takes 62 to 65 minutes
+(rel3: 33 minutes on eight). The ECO's own checks (27 minutes) run after its
+sign-offs because they read their files; they are the longest step that
+runs alone.
+
+An earlier attempt, rel12a (commit 8b02b64), hung after the bank's two
+sign-offs (both SIGNOFF PASS; its checkout stood where the lock could not be
+read, so the lock check was not applicable): the script's bare ``wait`` also
+waited for the memory sampler, which never ends. It was stopped; commit
+b2ed758 waits for the two sign-offs by process id.
+
+Before and after, release 1.1 to rel12b
+---------------------------------------
+
+Release 1.1 figures are rel3's (one layout closed at 1.111 ns); rel12b's are
+its layouts (closed at 1.000 ns) at each grade. Sign-off figures are from the
+sign-off runs, flat timing, clock, SLVT and ECO figures from the own scripts.
+
+=============================== ================== ================== ==================
+figure                          release 1.1 (rel3) rel12b, 900 MHz    rel12b, 1 GHz
+=============================== ================== ================== ==================
+bank setup SS, hold FF          +56.0, +10.5 ps    +153.5, +9.5 ps    +42.5, +9.5 ps
+base setup SS, hold FF          +112.0, +8.1 ps    +148.0, +6.8 ps    +37.0, +6.8 ps
+ECO setup SS, hold FF           +41.0, +8.1 ps     +126.2, +6.8 ps    +15.2, +6.8 ps
+ECO worst setup path, SS        m_feat_tready to   m_feat_tready to   m_feat_tready to
+                                u_feat_out         u_feat_out gate    u_feat_out gate
+flat timing base, ECO (setup    +56.0 / +50.7,     +148.0 / +130.9,   +37.0 / +19.9,
+SS; hold FF, worst of all)      +8.1 ps            +6.8 ps            +6.8 ps
+ECO cells changed               262 (3 removed,    267 (9 resized,    the same layout
+                                259 moved)         265 moved)
+flat clock insertion, SS        489.8 to 537.7 ps  482.8 to 555.7 ps  the same tree
+flat clock skew                 47.9 ps            72.9 ps            the same tree
+SLVT share bank, base, ECO      0.13, 0.71, 0.71%  1.41, 1.91, 1.92%  the same cells
+static drop bank, top           0.65, 1.84%        0.458, 1.842%      0.509, 2.042%
+                                                                      (limits 0.9, 2.1%)
+power at the workload, TT       35.3 mW bank,      35.3 mW bank,      39.2 mW bank,
+                                167.5 mW top       167.4 mW top       185.6 mW top
+placed cells bank, top, all     17,992, 28,713,    18,549, 29,744,    the same layout
+levels                          100,681            103,940
+die bank, top                   160.488 x 134.460, the same           the same
+                                425.682 x 319.140
+                                um
+map latency (P1), child rate    12 cycles, 100.0%  12 cycles, 100.0%  12 cycles, 100.0%
+faults of the project           2, both caught     2, both caught     2, both caught
+reset_both gate simulation      pass               fails (listed)     pass
+make signoff                    122 min, 24.3 GB   186 min, 35.5 GB (both grades)
+                                (one grade)
+=============================== ================== ================== ==================
+
 Release 1.1
 ===========
 

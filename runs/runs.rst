@@ -508,6 +508,28 @@ their slacks are estimates. Cell counts leave out taps, end caps and fill.
      - 
      - 
      - `1 GHz grade`_
+   * - rel12a
+     - all levels
+     - make signoff --release on commit 8b02b64 (two-grade schedule): bank sign-offs of both grades SIGNOFF PASS (lock not applicable: the checkout could not see the lock), then hung: the script's bare wait also waited for the memory sampler; stopped, fixed in b2ed758
+     - +153.5 (900 MHz), +42.5 (1 GHz), bank
+     - 0
+     - +9.5 (FF)
+     - 
+     - 
+     - 18,549 placed (bank)
+     - 
+     - `Releases`_
+   * - rel12b
+     - all levels, both revisions, both grades
+     - make signoff --release on commit b2ed758: SIGNOFF PASS for vds_bank, vds_bank_1ghz, manisa_vds_1ghz, manisa_vds_eco_1ghz; SIGNOFF FAIL for manisa_vds and manisa_vds_eco on the listed reset_both gate simulation item only (30 passed each); every own script, the ECO's proof and the hand-off of both grades pass; 186 min, at most 35.5 GB; release 1.2 not made
+     - +148.0 / +37.0 base, +126.2 / +15.2 ECO (900 MHz / 1 GHz)
+     - 0
+     - +6.8 (FF)
+     - 
+     - pass
+     - 29,744 placed (top); 103,940 all levels
+     - 
+     - `Releases`_
 
 .. _Bank placement: bank_placement.rst
 .. _Top placement: top_placement.rst

@@ -20,7 +20,8 @@ gave SIGNOFF PASS with `--release` for `vds_bank` (bank-s12, 29 checks), the bas
 checks, the two faults included) and the ECO top `manisa_vds_eco` (eco-s8, 31 checks). Its record check
 compared the figures with `runs/signoff.csv` as record runs bank-s10, top-s13 and eco-s7 wrote it on the same
 layouts. Every own script passed, eqcheck proved the ECO's routed netlist equivalent, and the hand-off views of
-both revisions were built and checked. Later commits change only records and documents.
+both revisions were built and checked. The 1 GHz work after it changed the flow and the layouts (next section);
+release 1.1's layouts are rebuilt from commit 7097130.
 
 The first release run of release 1.1 (rel2, commit 86ff91a) passed sign-off at every level but failed the own
 clock script: 639.1 ps of flat insertion at SS against 590 ps. The top was laid out again for it (below), and
@@ -77,56 +78,62 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 the hand-off views are described in [doc/integration.rst](doc/integration.rst), and the runs are recorded in
 [runs/](runs/runs.rst), the release runs in [runs/release.rst](runs/release.rst).
 
-## 1 GHz grade (in progress, not released)
+## Release 1.2, the 1 GHz grade (not made)
 
 The work after release 1.1 adds a 1 GHz speed grade of both revisions: clk at 1.000 ns, the port budgets at
 their absolute delays, and one layout per revision that is signed off under both grades' limits
 (`vds_bank_1ghz`, `manisa_vds_1ghz` and `manisa_vds_eco_1ghz` beside the 900 MHz configurations). The
 constraints of both grades come from one source, since each mode's file takes the period from
-`constraints/clk_900mhz.sdc` or `constraints/clk_1ghz.sdc`. The layout flow closes every level at 1.000 ns.
-The specification's section "1 GHz grade" describes the grade, and [runs/grade_1ghz.rst](runs/grade_1ghz.rst)
-records its runs.
+`constraints/clk_900mhz.sdc` or `constraints/clk_1ghz.sdc`. The layout flow closes every level at 1.000 ns and
+keeps release 1.1's outline, channels, macro places and signal pins. The specification's section "1 GHz grade"
+describes the grade, [runs/grade_1ghz.rst](runs/grade_1ghz.rst) records its runs, and
+[runs/release.rst](runs/release.rst) its release run.
 
-**Release 1.2 is not made: main is not signed off at either grade.** No release run of the grade has been
-made, and the 900 MHz tops fail one gate simulation run (below), which `tb/pending` lists. The figures in
-the table after this section remain release 1.1's.
+**Release 1.2 is not made: the 900 MHz tops fail one gate simulation item, which the testbench causes.** The
+release run rel12b (commit b2ed758, one `make signoff SIGNOFF_ARGS=--release` from a clean checkout, 186
+minutes, at most 35.5 GB in use) rebuilt every level of both revisions once and gave:
 
-State of the rebuilt layouts (commit eaca095 and later):
+- SIGNOFF PASS with `--release` for `vds_bank` and `vds_bank_1ghz` (29 checks each), `manisa_vds_1ghz` (31,
+  both faults caught) and `manisa_vds_eco_1ghz` (31); the record check passed at each.
+- SIGNOFF FAIL for `manisa_vds` and `manisa_vds_eco` (30 checks passed each): gatesim, run reset_both of the
+  final netlist from seed 1 and from all ones, the one item that `tb/pending` lists. Under `--release` nothing
+  may be open, and the grade may not list a 900 MHz item, so these two stay unsigned.
+- Every own script passed at both grades, eqcheck proved the ECO's routed netlist equivalent, and the hand-off
+  views of both revisions were built and checked with Liberty and SDC for each grade.
 
-- Every level keeps release 1.1's outline, macro places, channels and signal pins. Two changes of the grade
-  had moved them without any check failing: the bank's floorplan sized its core from the netlist, so the
-  smaller 1 GHz netlist made the bank one row (0.27 um) lower and shifted the top's north banks; and the
-  top's pin placer chose places by the netlist, which moved 589 of 737 top pins along their edges. The bank
-  now keeps the released core, the top puts every signal pin back on its released shape, and a new own
-  check compares each level's die, macros and pins with release 1.1's layout (0 differences at the bank,
-  the base and the ECO; CI runs it on the placed levels).
-- The bank signs off whole at both grades (rec2): SIGNOFF PASS for `vds_bank` and `vds_bank_1ghz`, setup at
-  SS +153.5 and +42.5 ps, hold at FF +9.5 ps, static drop 0.458% and 0.509% (limits 1.0% and 0.9%), power
-  35.3 and 39.2 mW.
-- The tops' figure checks pass at both grades (fig1, 14 checks each): setup at SS +148.0 ps (base, 900 MHz),
-  +37.0 ps (base, 1 GHz), +126.2 ps (ECO, 900 MHz) and +15.2 ps (ECO, 1 GHz, on `m_feat_tready` at its 580 ps
-  east budget); hold at FF +6.8 ps; power 167.4 mW and 185.6 mW. The ECO's routed netlist is proved
-  equivalent. Whole runs of the tops were stopped before their verdicts (grade record, rec2); what they
-  judged passed but for one item.
-- Every own script passes on the rebuilt layouts at both grades (own1): flat setup at SS +37.0 ps (base) and
-  +19.9 ps (ECO) at 1 GHz, flat hold at FF +6.8 ps, flat clock insertion 482.8 to 555.7 ps with 72.9 ps of
-  skew, scan shift and the release 1.1 floorplan comparison clean. The grade cost SLVT: 1.41% of the bank's
-  cells (release 1.1: 0.13%) and 1.91% of the top's (0.71%), against 25%.
-- That item: gate simulation of the final netlist at 900 MHz, run reset_both, from seed 1 and all ones, at
-  the base and the ECO. The testbench's map latency watch opens at one clk edge after its random phase and
-  before `rst_n` falls, and judges a design that has never been reset; the random scan data of that phase
-  leaves this netlist writing a map word at that edge. A scratch copy of the testbench that keeps the watch
-  off until the core reset has acted passes seeds 1 to 3 and all ones. The testbench is locked, so the two
-  items stand in `tb/pending` with that reason, although no 900 MHz item may be open in this release; the
-  design was not changed to dodge the run.
-- `runs/signoff.csv` holds the figures of all six configurations on these layouts, as the record check of a
-  release run needs. Since then `manisa_vds_1ghz` and `manisa_vds_eco_1ghz` passed whole runs (SIGNOFF PASS,
-  31 checks each, record 20 of 20, both project faults caught at the base; static drop 2.042% against the
-  top's 2.1% share at 1 GHz), so every 1 GHz configuration and `vds_bank` are signed off whole on these
-  layouts, though not with `--release`; DRC passed on the base and ECO GDS, and
-  the hand-off views of both revisions were built and checked with Liberty and SDC for each grade (grade
-  record, whole1). Not yet run on these layouts: whole runs of the two 900 MHz tops, and `make signoff`
-  itself, whose two-grade schedule has not been timed end to end.
+The failing item: the testbench's map latency watch opens at one clk edge after the random phase of reset_both
+and before `rst_n` falls, so it judges the map writes of a design that has never been reset. Whether a write
+falls on that edge changes with the netlist and the period: run seeds1 (`tests/reset_seeds.sh`, 25 starts)
+finds release 1.1's own final netlists failing the same run at 1 GHz in 9 (base) and 7 (ECO) of 25 starts,
+seed 1 among them, and the rebuilt ones at 900 MHz in 3 of 25. A copy of the testbench that keeps the watch
+off until the core reset has acted passes. The testbench is locked, so the change waits; the design and the
+layouts were not changed to dodge the run.
+
+Found and fixed on the way: the bank's floorplan had sized its core from the smaller 1 GHz netlist (one row
+lower, shifting the top's north banks) and the top's pin placer had moved 589 of 737 pins along their edges;
+both now hold release 1.1's places, and an own check compares every level's die, macros and signal pins with
+release 1.1's layout (0 differences in rel12b). The first attempt at the release run (rel12a) hung on the
+schedule script's bare `wait`.
+
+Figures of rel12b at both grades (one layout per level; the 900 MHz figures of release 1.1 are in the table
+after this one):
+
+| target (the specification's) | limit | bank, 900 MHz / 1 GHz | top, base, 900 MHz / 1 GHz | top, ECO, 900 MHz / 1 GHz |
+|---|---|---|---|---|
+| verdict with `--release` | SIGNOFF PASS | PASS / PASS | FAIL (listed gatesim item) / PASS | FAIL (listed gatesim item) / PASS |
+| setup, func, SS, 30 ps uncertainty | slack >= 0 | +153.5 / +42.5 ps | +148.0 / +37.0 ps | +126.2 / +15.2 ps (`m_feat_tready` to `u_feat_out`'s gate) |
+| setup, func, TT and FF | slack >= 0 | +322.6, +375.9 / +211.6, +264.9 ps | +263.9, +316.9 / +152.9, +205.9 ps | +230.0, +283.0 / +119.0, +172.0 ps |
+| hold, func and shift, SS and FF (one layout) | slack >= 0 | +29.1 and +9.5 ps | +29.5 and +6.8 ps | +29.5 and +6.8 ps |
+| flat timing across the hierarchy, setup SS (own script) | slack >= 0 | +153.5 / +42.5 ps | +148.0 / +37.0 ps | +130.9 / +19.9 ps |
+| flat hold, FF (own script) | slack >= 0 | +9.5 ps | +6.8 ps | +6.8 ps |
+| clock insertion and skew, SS, flat (own script) | 590 ps, 100 ps | 236.0 to 261.5 ps alone, 25.5 ps | 482.8 to 555.7 ps, 72.9 ps | the same tree (frozen) |
+| SLVT share (own script); the grade's cost | 25% | 1.41% (release 1.1: 0.13%) | 1.91% (0.71%) | 1.92% (0.71%) |
+| static IR drop, 3% per rail | 1.0% / 0.9% bank, 2.0% / 2.1% top | 0.458% / 0.509% | 1.842% / 2.042% | 1.842% / 2.042% |
+| total power, workload at TT | | 35.3 / 39.2 mW | 167.4 / 185.6 mW (SRAMs 160.9 / 178.5) | 167.4 / 185.6 mW |
+| map latency, child rate (bench) | 14 cycles, 97% | | 12 cycles, 100.0% | 12 cycles, 100.0% |
+| placed cells | estimates | 18,549 | 29,744; 103,940 at all levels | 29,744 |
+| ECO cells changed (own script) | 1,500 | | | 267: 9 resized, 265 moved (some both), no new flop |
+| release 1.1 outline, macros and pins (own script) | unchanged | 0 differences | 0 differences | 0 differences |
 
 ## Targets and measured results
 
@@ -181,7 +188,7 @@ the GDS, Verilator and Python 3 run the bench and the own scripts, and `make mod
 
 | command | what it does |
 |---|---|
-| `make signoff` | every level of both revisions rebuilt once from a clean checkout to GDS, each layout signed off at both grades (two sign-offs side by side), checked by the own scripts, the ECO proved equal to the RTL, and the hand-off views of both revisions built and checked; `SIGNOFF_ARGS=--release` for a release (rel3, one grade in series: 122 minutes and 24 GB; the two-grade run is not yet measured) |
+| `make signoff` | every level of both revisions rebuilt once from a clean checkout to GDS, each layout signed off at both grades (two sign-offs side by side), checked by the own scripts, the ECO proved equal to the RTL, and the hand-off views of both revisions built and checked; `SIGNOFF_ARGS=--release` for a release (rel12b, both grades: 186 minutes, at most 35.5 GB in use, time and memory by step in build/signoff_steps.txt) |
 | `make check` | the landing checks that CI runs: model self-test, cases and 1 GHz design files up to date, lock, bench and mutants, both levels through detailed placement, equivalence, floorplan check, early sign-off at both grades |
 | `make bank-dpl`, `make top-dpl` | one level through detailed placement (other stages: synth, floorplan, pdn, scan, gpl, timing, picture, views) |
 | `make eco`, `make eco-own`, `make eco-equiv` | the ECO revision on the routed base top, its own checks, and its equivalence proof |
