@@ -18,3 +18,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/drain_start_repeat.patch"
 fails = "bench"
+
+# Word 0 of the first map macro written in the fourth cycle after every core reset, with no child in flight,
+# which the map latency watch must see in every run, reset_both's random start included
+[[fault]]
+patch = "tests/faults/map_write_after_reset.patch"
+fails = "bench"
