@@ -17,13 +17,42 @@ GRADE_CPUS_1ghz=${GRADE_CPUS_1ghz:-4-7}
 OTHER_CPUS=${OTHER_CPUS:-8-11}
 MAKE=${MAKE:-make}
 STEPS=build/signoff_steps.txt
+# Free disk that a run needs at its start, in GB, in build/ and in the folder where sign-off copies the project
+# for its faults (TMPDIR, else /var/tmp). Release run rel12c (commit 992d5cc) started with about 20 GB free: its
+# build folder grew to 20 GB and the two top sign-offs' fault copies ran out of space (faults check ERROR).
+SIGNOFF_MIN_FREE_GB=${SIGNOFF_MIN_FREE_GB:-45}
+SCRATCH_DIR=${TMPDIR:-/var/tmp}
 mkdir -p build/signoff
 : > "$STEPS"
 
-# MEMORY SAMPLER
+# FREE DISK
+# df's fourth column of its POSIX output is the space available, in 1024-byte blocks. A folder that df cannot
+# read, or a figure that is not a number, stops the run as a shortfall does.
+free_gb() {
+  df -Pk "$1" 2>/dev/null | awk 'NR == 2 && $4 ~ /^[0-9]+$/ { printf "%d\n", $4 / 1048576; found = 1 } END { exit !found }'
+}
+for folder in build "$SCRATCH_DIR"; do
+  if ! free=$(free_gb "$folder"); then
+    echo "make signoff: the free space of $folder cannot be read" | tee -a "$STEPS"
+    exit 1
+  fi
+  if [ "$free" -lt "$SIGNOFF_MIN_FREE_GB" ]; then
+    echo "make signoff: $free GB free in $folder, under the $SIGNOFF_MIN_FREE_GB GB that a run needs" | tee -a "$STEPS"
+    exit 1
+  fi
+  echo "free disk in $folder at the start: $free GB" | tee -a "$STEPS"
+done
+
+# MEMORY AND DISK SAMPLER
 sampler_log=build/signoff_memory.txt
+disk_log=build/signoff_disk.txt
 : > "$sampler_log"
-( while true; do free -m | awk '/^Mem:/ { print $3 }' >> "$sampler_log"; sleep 10; done ) &
+: > "$disk_log"
+( while true; do
+    free -m | awk '/^Mem:/ { print $3 }' >> "$sampler_log"
+    free_gb build >> "$disk_log"
+    sleep 10
+  done ) &
 sampler=$!
 trap 'kill $sampler 2>/dev/null' EXIT
 
@@ -137,6 +166,8 @@ peak=$(sort -n "$sampler_log" | tail -1)
 elapsed=$(( $(date +%s) - start_all ))
 printf 'whole run: %d min, peak memory in use %.1f GB\n' $(( elapsed / 60 )) "$(echo "${peak:-0} / 1024" | bc -l)" \
   | tee -a "$STEPS"
+least_free=$(sort -n "$disk_log" | head -1)
+echo "least free disk in build: ${least_free:-not sampled} GB" | tee -a "$STEPS"
 failed=$(awk '$2 == "FAIL" { print $1 }' "$STEPS" | sort -u | tr '\n' ' ')
 if [ -n "$failed" ]; then
   echo "make signoff: failed: $failed" | tee -a "$STEPS"
