@@ -449,9 +449,11 @@ Review of the 1 GHz grade plan
 The plan for a 1 GHz grade of both revisions (specification, 1 GHz grade) was
 reviewed against the requirements, the grade's limits and release 1.1's
 records. Five findings remained. Each row names its fix and the run that
-covers it. The release run of the grade, rel12b, signed off the bank and the
-1 GHz tops with ``--release`` and failed the 900 MHz tops on one listed gate
-simulation item (second row), so release 1.2 is not made.
+covers it. The first release run of the grade, rel12b, signed off the bank and
+the 1 GHz tops with ``--release`` and failed the 900 MHz tops on one listed
+gate simulation item (second row), which a watch of the chip testbench caused
+(last row). With the watch mended, release run rel12d signed off all six
+configurations with ``--release``: release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -484,13 +486,13 @@ simulation item (second row), so release 1.2 is not made.
      - No item of ``vds_bank``, ``manisa_vds`` or ``manisa_vds_eco`` is
        listed, other than a 'tool:' row; no change for 1 GHz touches the RTL
        or the bench.
-     - open: tb/pending was empty until commit eaca095, which lists the
-       900 MHz tops' reset_both gate simulation (a watch of the locked
-       testbench that opens before the reset, run grade record fig1).
-       Release 1.1's own netlists fail that run at 1 GHz from seed 1
-       (seeds1). rel12b: SIGNOFF FAIL at ``manisa_vds`` and
-       ``manisa_vds_eco`` on that item alone, as the rule means; it waits
-       for the testbench to be mended
+     - tb/pending listed the 900 MHz tops' reset_both gate simulation from
+       commit eaca095 (a watch of the then locked testbench that opened
+       before the reset, grade record fig1), and rel12b failed
+       ``manisa_vds`` and ``manisa_vds_eco`` on that item alone under
+       ``--release``, as the rule means. With the watch mended (last row)
+       the rows were removed (commit 992d5cc), and rel12d signed off every
+       configuration with ``--release`` and an empty open list
    * - The release run does not fit a session
      - Rel3 took 122 minutes in series; three more sign-offs (about 641,
        2,024 and 1,982 s) make about 200 minutes before the 1 GHz own scripts
@@ -503,7 +505,9 @@ simulation item (second row), so release 1.2 is not made.
        record runs of the six configurations come before the release run.
      - rel12b: 186 minutes, at most 35.5 GB in use, time and memory by
        step in the release record; its first attempt rel12a hung on a bare
-       ``wait`` (fixed in b2ed758)
+       ``wait`` (fixed in b2ed758); rel12c ran out of disk in the top
+       sign-offs' fault copies (``make signoff`` now needs 45 GB free,
+       d49248d); rel12d: 161 minutes, at most 36.6 GB, at least 46 GB free
    * - The 1 GHz limits kept the 900 MHz SRAM power
      - SRAM power rises with the clock. With the 900 MHz macro figures the
        top's drop would read about 1.94%; scaled (93.3 mW of macros) about
@@ -529,7 +533,7 @@ simulation item (second row), so release 1.2 is not made.
        committed list (eco-except pass) and the frozen check passed at both
        ECO configurations
 
-One more finding came from the record runs of the grade, not from the review:
+Two more findings came from the record and release runs of the grade, not from the review:
 
 .. list-table::
    :header-rows: 1
@@ -553,3 +557,24 @@ One more finding came from the record runs of the grade, not from the review:
        layout. The tree's root buffer is not compared.
      - fp1 (the check on the rebuilt layouts); rel12b's own checks: 0
        differences at the bank, the base and the ECO
+   * - The chip testbench's map latency watch opened before the reset
+     - reset_both starts from a random state with both resets high. The
+       watch skipped only edges with ``rst_n`` low or in the random phase, so
+       it opened at the one rising clk edge between the end of the random
+       phase and the fall of ``rst_n``, and judged map writes of a design
+       that had not been reset. The 900 MHz final netlists of the rebuilt
+       layouts failed there from seed 1 and all ones ("u_map1 word 0x123
+       written for child 7017, but only 0 children are in"), and release
+       1.1's own netlists fail the same edge at 1 GHz from 9 (base) and 7
+       (ECO) of 25 starts (seeds1).
+     - high
+     - The watch also waits for ``core_reset_acted``, as the output
+       scoreboards do (commit 62c1396, the one change to the testbench,
+       unlocked for it). Every other watch, scoreboard and assertion switch
+       was read for the same gap and has none (grade record). A fault that
+       writes a map word after each core reset shows the narrowed watch
+       still failing.
+     - f21 (the fault caught, reset_both fails on it at 408.104 ns); seeds2
+       (0 of 200 starts fail on release 1.1's and rel12b's netlists at both
+       periods); m21 (mutants 96.7%, as before); rel12d (gatesim 20 of 20
+       at all four top configurations, SIGNOFF PASS with ``--release``)

@@ -484,3 +484,235 @@ the flow did not change between them. 186 minutes, at most 35.5 GB in use.
 Verdicts, steps and the before-and-after table against release 1.1 are in
 the release record (Release 1.2). Release 1.2 is not made.
 
+
+The mended reset watch (release 1.2)
+====================================
+
+The chip testbench was unlocked for one change, made in commit 62c1396: the
+map latency watch now skips every clk edge before ``core_reset_acted``, the
+flag that the output scoreboards already wait for (set at the edge from
+which the ports must be held low in core reset), besides the edges with ``rst_n`` low and the
+random phase. The flag's declaration moved ahead of the watch, which reads
+it. In every test but reset_both the first reset holds ``rst_n`` low from
+time 0, so the watch opens at the same edge as before. ``git diff 7097130 --
+tb/`` shows this change alone, since ``tb/pending`` is gone again (commit
+992d5cc).
+
+What was read for the same gap
+------------------------------
+
+Every watch, scoreboard and assertion switch of the chip testbench was read
+for a window between the random start of reset_both and the act of its own
+domain's reset. The window of the core is one rising clk edge: the random
+phase ends at a falling clk edge and ``rst_n`` falls 0.37 of a period after
+the next rising one. The window of APB runs from the same falling clk edge
+to the fall of ``presetn`` at the same moment as ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 52 10
+
+   * - watch or check
+     - domain
+     - why it is or is not on in the window
+     - changed
+   * - map latency watch
+     - core
+     - on at the one edge: it skipped only edges with ``rst_n`` low or in the random phase
+     - yes
+   * - feature and map stream scoreboards
+     - core
+     - off: they wait for ``core_reset_acted``
+     - no
+   * - ports low in core reset (``s_child_tready``, both valids)
+     - core
+     - off: on only from the second edge after ``rst_n`` falls (the reset's act itself)
+     - no
+   * - unknown values on the core's ports and ``m_map_tuser``
+     - core
+     - off: they wait for ``core_reset_done``, which needs ``core_reset_acted``
+     - no
+   * - stream stability assertions (``a_feat_*``, ``a_map_*``, ``a_child_*``)
+     - core
+     - off: they need the quiet flag at this edge and at the one before; the edge before is in the random phase, the edge after has ``rst_n`` low
+     - no
+   * - output valid before a tile's TLAST
+     - core
+     - off: no tile is open until 15 clk periods into the core reset
+     - no
+   * - ``pready`` low in APB reset
+     - APB
+     - off: on only from the second ``pclk`` edge after ``presetn`` falls
+     - no
+   * - ``pready``, ``pslverr`` and ``prdata`` unknown; APB protocol assertions (``a_apb_*``)
+     - APB
+     - off: no rising ``pclk`` edge falls in the window, which opens at most 1.1 ns after a falling ``pclk`` edge and closes at most 0.97 ns later, while the next rising edge comes 5 ns after the falling one (``pclk`` 10.000 to 10.007 ns); the assertions also need the quiet flag of the edge before
+     - no
+   * - CFG_BUSY length
+     - APB
+     - off: only CONFIG write pairs after the last reset and 1 us clear of its release count
+     - no
+   * - register read-backs after reset
+     - both
+     - run after the reset tasks return
+     - no
+   * - watchdog and cycle limit
+     - both
+     - liveness only; the idle count is cleared through the random phase
+     - no
+   * - the design's own assertion (``drain_start_idle``)
+     - core
+     - off: ``$assertoff`` at the random start, ``$asserton`` after the core reset pulse, and disabled while ``rst_n`` or the core's reset is low
+     - no
+   * - stray beats after the last tile
+     - core
+     - end of the run
+     - no
+
+So only the map latency watch had the gap, and only it changed.
+
+The narrowed watch fails once (f21)
+-----------------------------------
+
+A fault (``tests/faults/map_write_after_reset.patch``, listed in
+``signoff/manisa_vds_base.toml`` and so run by the faults check of every
+sign-off of the top) writes word 0 of the first map macro in the fourth cycle
+after every core reset, with no child in flight. Run f21
+(``signoff run signoff/manisa_vds.toml --only faults`` on the mended
+testbench, 202 s for the three faults) caught it, and the RTL bench's
+reset_both run failed on it right after the random start's resets::
+
+    tb   381.271 ns: both resets from a random start
+    408.104 ns: map latency: u_map0 word 0x000 written for child 0, but only 0 children are in
+
+So the watch still opens as soon as the core reset has acted.
+
+The reset run from many starts, mended (seeds2)
+-----------------------------------------------
+
+``tests/reset_seeds.sh`` ran reset_both again from the same 25 starts at both
+periods, with the mended testbench, on release 1.1's final netlists (rel3's
+gate simulation builds) and on rel12b's, base and ECO. The bench binaries
+were built by repeating sign-off's recorded build commands of those runs
+(``gatesim/final/build.log.cmd`` and ``compile.log.cmd``) with the checkout's
+root replaced by one holding the mended testbench: commit 7097130 for release
+1.1, e2ccf7a for rel12b (the same RTL as both). rel12b's base and ECO give the
+same flattened netlist for gate simulation, since that ECO only resizes and
+moves cells, so their binaries are one.
+
+====================== ================== ================== ================== ==================
+final netlist          900 MHz, locked    900 MHz, mended    1 GHz, locked      1 GHz, mended
+                       (seeds1)           (seeds2)           (seeds1)           (seeds2)
+====================== ================== ================== ================== ==================
+release 1.1, base      0 of 25 fail       0 of 25            9 of 25            0 of 25
+release 1.1, ECO       0 of 25            0 of 25            7 of 25            0 of 25
+rel12b, base           3 of 25            0 of 25            2 of 25            0 of 25
+rel12b, ECO            3 of 25            0 of 25            2 of 25            0 of 25
+====================== ================== ================== ================== ==================
+
+All 200 starts pass with the mended watch.
+
+The top's mutant score on the mended testbench (run m21, ``--only mutants``,
+375 s) is 96.7% (29 of 30) and 100% of the control mutants (20 of 20), as in
+rel12b, with the same survivor (``~start`` stuck at 1 in bank 0's
+``rsp_idle``).
+
+The top's clock tree since release 1.1
+======================================
+
+Two changes of the rebuilt top's tree were read against release 1.1's layout
+(rel3): the tree's root buffer ``clkbuf_0_clk`` stands at (22.7, 50.8) um
+(origin; centre (23.2, 50.9)) instead of (32.4, 10.8) um, about 40 um north of
+the clock pin's corner, and the flat skew at SS grew from 47.9 ps to 72.9 ps.
+The clock pin (22.6, 0.0 um) and the bank clock trunk, whose four buffers
+stand FIRM at their stops, did not move. No tree change is made for release
+1.2. Sources: the tree step's summary in both layouts (excerpt in
+``tools/logs/top_clock_tree.txt``), the own clock script of both release runs,
+a scratch OpenROAD session on each tree stage's database that followed the
+root's loads, and a scratch OpenSTA session (run ct1) that loaded sign-off's
+netlists and SS extraction of rel3 and rel12b as ``signoff/own/clock_tree.tcl``
+does and walked each extreme clock pin back to the port. The scratch scripts
+are not committed.
+
+============================== ======================== ========================
+tree step summary              release 1.1 (rel3)       rebuilt (rel12b)
+============================== ======================== ========================
+buffers on clk                 684                      761
+levels, path depth             12, 5 to 12              16, 5 to 16
+latency at the tree step       251.7 to 538.7 ps        275.9 to 545.6 ps
+skew by the builder's balance  21.8 ps                  31.6 ps
+clock gates ahead of their     175.3 ps                 206.2 ps
+last register
+============================== ======================== ========================
+
+The root buffer
+---------------
+
+The tree builder puts the root among the cells that it drives. In release 1.1
+it drove two: the trunk's first buffer at the pin's corner (25.6, 2.0 um) and
+one branch buffer at (33.7, 89.0) um that fed all 2,601 of the top's own
+loads (flops, 141 clock gates and three map macros, spread over the whole
+die), so it stood next to the corner. In the rebuilt tree it drives three:
+the trunk's first buffer, a west branch (a BUFx4 at (25.1, 1.5) um, 2,421
+loads within x 5 to 90 um, behind a chain of five BUFx4 that delays them
+towards the banks' insertion) and a north-east branch (a BUFx8 at (34.0,
+146.7) um, 180 loads: 136 flops of ``u_rob``, ``u_return``, ``u_feat_out``,
+``u_broadcast`` and the drain columns, and 43 of the 141 clock gates, within
+(49, 137) to (358, 309) um). The north-east branch pulls the root 40 um up the
+west edge. So the cause is the builder's split of the same loads into an
+early north-east branch and a delayed west branch, which it made on the
+rebuilt placement (closed at 1.000 ns); why that placement led it to split
+was not traced further.
+
+The root's place costs time: the port reaches the root's output at 58.8 ps
+(release 1.1: 42.9 ps), over 51 um of wire from the pin and with an output
+net that now runs down to the trunk and the west branch at the corner and up
+to the north-east branch, and the bank's clock pin at 278.4 ps (259.2 ps).
+
+The flat skew
+-------------
+
+The own clock script reads (SS, derated, every flop and macro of all
+levels)::
+
+    rel3:   latest 537.7 ps at u_rob.g_entry[19].u_alloc_reg.q[32]$_DFF_P_/CLK
+            earliest 489.8 ps at u_bank1/u_feat0.u_ram/clk
+    rel12b: latest 555.7 ps at u_rob.g_entry[17].u_alloc_reg.q[33]$_DFF_P_/CLK
+            earliest 482.8 ps at u_bank1/u_feat3.u_ram/clk
+
+Of the 25.0 ps, 18.0 ps are the latest top register later and 7.0 ps the
+earliest bank macro sooner.
+
+- The latest are in both layouts the reorder buffer's gated allocation
+  registers, two buffer levels behind their clock gate. Their path has 16
+  stages against 13 (ct1): the root's output is 15.9 ps later (above), the
+  west branch starts with the five-BUFx4 chain (99.7 to 202.9 ps) where
+  release 1.1 had fewer, wider stages with longer wires, and the gate is
+  reached at 478.5 ps (463.7 ps). Below the gate the two levels take 75 ps in
+  both. The builder's own skew grew from 21.8 to 31.6 ps, and clock gates are
+  reached 206.2 ps before their last register (175.3 ps).
+- The earliest is a feature SRAM's clock in bank 1 in both. The rebuilt bank
+  reaches its macros 27 ps sooner (own clock script on the bank alone: 236.0
+  ps, release 1.1 263.0 ps): release 1.1's bank had a delay buffer on that
+  macro's branch (``clkbuf_delay_u_feat010284``), the rebuilt one has none.
+  The later root gives 19 ps of that back.
+
+The top's own registers (8,824 clock pins outside the banks) arrive within
+480 to 560 ps in rel12b and 490 to 540 ps in rel3 (10 ps bins of ct1). The
+top's registers are still balanced to the bank view's longest clock path, not
+to the banks' mean; with the shorter bank the top's registers now stand later
+against the banks than before. The flat skew stays within the 100 ps limit
+and the flat hold at FF is +6.8 ps (own flat timing); neither change is a
+miss of a limit, and both are in the README's open list.
+
+The release run (rel12d)
+========================
+
+With the mended watch and an empty open list, ``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout of commit d49248d gave SIGNOFF
+PASS with ``--release`` for all six configurations, rebuilt rel12b's layouts
+byte for byte, and passed every own script at both grades, the ECO's proof
+and the hand-off of both grades: release 1.2 (161 minutes, at most 36.6 GB
+in use). The attempt before it, rel12c on commit 992d5cc, ran out of disk in
+the top sign-offs' faults check and was stopped. Verdicts, steps and the
+before-and-after table are in the release record (Release 1.2).

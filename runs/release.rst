@@ -2,14 +2,149 @@
 Releases
 ========
 
-Release 1.2 (not made)
-======================
+Release 1.2
+===========
 
-Release 1.2 would add the 1 GHz grade (specification, 1 GHz grade): each
+Release 1.2 adds the 1 GHz grade (specification, 1 GHz grade): each
 revision's one layout, closed at 1.000 ns, signed off with ``--release``
-under both grades' configurations. It is not made: both 900 MHz tops fail
-one gate simulation item, which the locked testbench causes and which the
-release may not list (below). Release 1.1 stays the signed-off release.
+under both grades' configurations. **Release 1.2 is commit d49248d, signed
+off by run rel12d.** Release 1.1 (commit 7097130) is the previous release.
+The chip testbench of release 1.2 is the one of this commit; since release
+1.1 it changed once, in commit 62c1396 (the map latency watch waits for the
+core reset to act, 1 GHz grade record, "The mended reset watch").
+
+Run rel12d cloned commit d49248d into an empty checkout under the project's
+folder, so that the lock check compared the locked files (``build/`` a link to
+an empty folder), and ran::
+
+    make signoff SIGNOFF_ARGS=--release
+
+with the two-grade schedule of ``signoff/all.sh``: each level's two sign-offs
+side by side on four cores each (cores 0-3 and 4-7, four jobs each), layouts
+and own checks on cores 8-11, the ECO's proof on 12-14. It started with 76 GB
+free. Beside it, from the bank's sign-offs to the top's, the landing checks of
+the same commit ran on cores 12-14 at low priority (18 passed, 0 failed,
+1,481 s).
+
+Verdicts of rel12d
+------------------
+
+========================= ====================================================
+configuration             verdict (last line of the sign-off run)
+========================= ====================================================
+``vds_bank``              SIGNOFF PASS vds_bank: 29 passed; not applicable:
+                          frozen, antenna, rebuilt, levels, faults
+``vds_bank_1ghz``         SIGNOFF PASS vds_bank_1ghz: 29 passed; not
+                          applicable: frozen, antenna, rebuilt, levels, faults
+``manisa_vds``            SIGNOFF PASS manisa_vds: 31 passed; not applicable:
+                          frozen, antenna, rebuilt
+``manisa_vds_1ghz``       SIGNOFF PASS manisa_vds_1ghz: 31 passed; not
+                          applicable: frozen, antenna, rebuilt
+``manisa_vds_eco``        SIGNOFF PASS manisa_vds_eco: 31 passed; not
+                          applicable: antenna, rebuilt, faults
+``manisa_vds_eco_1ghz``   SIGNOFF PASS manisa_vds_eco_1ghz: 31 passed; not
+                          applicable: antenna, rebuilt, faults
+========================= ====================================================
+
+Lines of the ``manisa_vds`` sign-off (build/signoff/top-signoff.log)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 898 s
+    PASS  ir           2 of 2 items passed, 1327 s
+    PASS  gatesim      20 of 20 items passed, 1864 s
+    PASS  mutants      2 of 2 items passed, 2634 s
+    PASS  drc          3 of 3 items passed, 3370 s
+    PASS  faults       3 of 3 items passed, 117 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS manisa_vds: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Gate simulation passed 20 of 20 items at each of the four top
+configurations, reset_both from seeds 1 to 3 and all ones included. The three
+faults were caught at both base configurations. The record check passed at
+every level against ``runs/signoff.csv`` as rec2 and fig1 wrote it: no figure
+moved, and every figure of the six reports equals rel12b's but the RTL
+simulation time. The rebuilt DEF and GDS of every level are byte for byte
+those of rel12b. The ECO's frozen check passed with its 265 listed changes at
+both grades. Every own script passed at both grades with rel12b's figures;
+eqcheck proved the ECO's routed netlist equivalent (exit 0, 32 s); the
+hand-off views of both revisions were built and checked with Liberty and SDC
+for each grade (ECO functional SDC at the slow corner: setup +131.4 ps at
+900 MHz and +20.4 ps at 1 GHz, hold +29.5 ps). ``make signoff`` ended with
+``make signoff: every level signed off and every own check passed``.
+
+Steps of rel12d
+---------------
+
+``build/signoff_steps.txt`` of rel12d (wall time, largest process's memory).
+This is the first whole run with the time-file reading of commit a2dc1f3:
+every row was compared with the last line of its step's time file (seconds
+rounded, kilobytes divided by 1,048,576) and with the largest check time in
+the sign-off's report (3 to 125 s less than the step, which also holds
+the sign-off's start and its report), and all agree.
+
+================== ====== ======= ======= ==============================
+step               result time    memory  runs beside
+================== ====== ======= ======= ==============================
+bank-layout        pass      81 s  0.9 GB
+bank-signoff       pass    1113 s  4.3 GB bank-signoff-1ghz, top-layout,
+                                          eco-layout
+bank-signoff-1ghz  pass    1120 s  4.3 GB
+top-layout         pass     265 s  1.8 GB
+eco-layout         pass     168 s  1.7 GB
+eco-except         pass       0 s  0.0 GB
+top-signoff        pass    3496 s 12.6 GB top-signoff-1ghz, bank-own
+top-signoff-1ghz   pass    3560 s 10.7 GB
+bank-own           pass     242 s  0.6 GB
+eco-signoff        pass    3203 s 13.0 GB eco-signoff-1ghz, top-own,
+                                          eco-equiv
+eco-signoff-1ghz   pass    3218 s 13.0 GB
+top-own            pass    1400 s  2.0 GB
+eco-equiv          pass      32 s  0.6 GB
+eco-own            pass    1336 s  2.0 GB after the ECO's sign-offs
+handoff            pass     396 s  1.3 GB
+================== ====== ======= ======= ==============================
+
+Whole run: 161 minutes, at most 36.6 GB in use (sampled every 10 s), and at
+least 46 GB free in ``build/``. It took 25 minutes less than rel12b, mostly
+in the top and ECO sign-offs (58 and 53 against 62 and 65 minutes).
+
+The attempt before it, rel12c (commit 992d5cc, the mended testbench with the
+empty open list), started with about 20 GB free. Its bank sign-offs passed
+(1,058 and 1,047 s) and its layouts were byte for byte rel12b's, but the top
+sign-offs' faults checks ended in ERROR: the copies of the project in which
+sign-off plants each fault ran out of space ("No space left on device" in
+each fault's run), so ``manisa_vds`` and ``manisa_vds_1ghz`` failed with 30
+checks passed each (3,466 and 3,436 s; their failed steps were timed, as
+commit a2dc1f3 meant). The run was stopped during the ECO's sign-offs. The
+space was freed, and commit d49248d makes ``make signoff`` stop at its start
+with under 45 GB free in ``build/`` or in the sign-off's scratch folder.
+
+Before and after, release 1.1, rel12b and rel12d
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+rel12d rebuilt rel12b's layouts unchanged, so every layout figure is rel12b's
+(table below, "Before and after, release 1.1 to rel12b"). What changed:
+
+=============================== ================== ================== ==================
+figure                          release 1.1 (rel3) rel12b             rel12d
+=============================== ================== ================== ==================
+verdicts with ``--release``     3 of 3 PASS        4 of 6 PASS        6 of 6 PASS
+reset_both gate simulation,     pass               fails from seed 1  pass
+900 MHz tops                                       and all ones
+open list                       empty              two rows           empty
+faults of the project           2, both caught     2, both caught     3, all caught
+top mutants (chip testbench)    96.7%              96.7%              96.7%
+make signoff                    122 min, 24.3 GB   186 min, 35.5 GB   161 min, 36.6 GB
+                                (one grade)        (both grades)      (both grades)
+=============================== ================== ================== ==================
+
+The first release run, rel12b (not a release)
+---------------------------------------------
+
+Before the testbench was mended, rel12b would have made release 1.2. Both
+900 MHz tops failed one gate simulation item, which the locked testbench
+caused and which the release could not list, so release 1.2 was not made
+from it.
 
 Run rel12b cloned commit b2ed758 into an empty checkout (``build/`` a link to
 an empty folder) and ran::
@@ -21,7 +156,7 @@ side by side on four cores each (cores 0-3 and 4-7, four jobs each), layouts
 and own checks on cores 8-11, the ECO's proof on 12-14.
 
 Verdicts of rel12b
-------------------
+~~~~~~~~~~~~~~~~~~
 
 ========================= ====================================================
 configuration             verdict (last line of the sign-off run)
@@ -62,7 +197,7 @@ grade (ECO functional SDC at the slow corner: setup +131.4 ps at 900 MHz and
 ``make signoff: failed: eco-signoff top-signoff``.
 
 Steps of rel12b
----------------
+~~~~~~~~~~~~~~~
 
 ``build/signoff_steps.txt`` of rel12b (wall time, largest process's memory).
 The two failed sign-off steps were printed as 0 s by that commit's script,
@@ -105,7 +240,7 @@ waited for the memory sampler, which never ends. It was stopped; commit
 b2ed758 waits for the two sign-offs by process id.
 
 Before and after, release 1.1 to rel12b
----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 figures are rel3's (one layout closed at 1.111 ns); rel12b's are
 its layouts (closed at 1.000 ns) at each grade. Sign-off figures are from the
@@ -138,8 +273,8 @@ die bank, top                   160.488 x 134.460, the same           the same
 map latency (P1), child rate    12 cycles, 100.0%  12 cycles, 100.0%  12 cycles, 100.0%
 faults of the project           2, both caught     2, both caught     2, both caught
 reset_both gate simulation      pass               fails (listed)     pass
-make signoff                    122 min, 24.3 GB   186 min, 35.5 GB (both grades)
-                                (one grade)
+make signoff                    122 min, 24.3 GB   186 min, 35.5 GB   (one run, both
+                                (one grade)                           grades)
 =============================== ================== ================== ==================
 
 Release 1.1

@@ -531,6 +531,74 @@ their slacks are estimates. Cell counts leave out taps, end caps and fill.
      - 
      - `Releases`_
 
+   * - f21
+     - top
+     - faults check on the mended chip testbench (``--only faults``): the planted map write after each core reset is caught, reset_both fails on it at 408.104 ns; 3 of 3 faults, 202 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `1 GHz grade`_
+   * - m21
+     - top
+     - mutants on the mended chip testbench (``--only mutants``): 96.7% (29 of 30), control 100% (20 of 20), as rel12b; 375 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `1 GHz grade`_
+   * - seeds2
+     - top, both revisions
+     - reset_both in gate simulation from 25 starts at both periods with the mended testbench (tests/reset_seeds.sh) on release 1.1's and rel12b's final netlists: 0 of 200 starts fail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `1 GHz grade`_
+   * - ct1
+     - top
+     - scratch OpenSTA session on rel3's and rel12b's sign-off netlists and SS extraction: clock paths of the latest and earliest sinks (16 stages against 13, root output 58.8 against 42.9 ps) and the top's arrivals
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `1 GHz grade`_
+   * - rel12c
+     - all levels, both revisions, both grades
+     - make signoff --release on commit 992d5cc (mended testbench, empty open list): bank sign-offs of both grades SIGNOFF PASS; manisa_vds and manisa_vds_1ghz SIGNOFF FAIL on the faults check alone (ERROR: the fault copies ran out of disk, about 20 GB free at the start); stopped during the ECO's sign-offs; layouts byte for byte rel12b's
+     - +148.0 / +37.0 base (900 MHz / 1 GHz)
+     - 0
+     - +6.8 (FF)
+     - 
+     - 
+     - 29,744 placed (top)
+     - 
+     - `Releases`_
+
+   * - rel12d
+     - all levels, both revisions, both grades
+     - release 1.2: make signoff --release on commit d49248d: SIGNOFF PASS for all six configurations (29, 29, 31, 31, 31, 31 passed), gatesim 20 of 20 at each top, three faults caught, record check passed; every own script, the ECO's proof (32 s) and the hand-off of both grades pass; 161 min, at most 36.6 GB, at least 46 GB free
+     - +148.0 / +37.0 base, +126.2 / +15.2 ECO (900 MHz / 1 GHz)
+     - 0
+     - +6.8 (FF)
+     - 
+     - pass
+     - 29,744 placed (top); 103,940 all levels
+     - 
+     - `Releases`_
+
 .. _Bank placement: bank_placement.rst
 .. _Top placement: top_placement.rst
 .. _Bank back end: bank_backend.rst

@@ -5,13 +5,108 @@ tile on a 192-bit AXI4-Stream, one per cycle, shifts each coordinate to its stri
 key to one of four bank partitions, and finds or inserts the parent there while reducing the child's sixteen
 INT8 features into the parent's INT16 row (max or saturating sum). After the tile's last child the parents
 leave in slot order on a 256-bit feature stream, and their coordinates and the child-to-parent map on a 64-bit
-stream. The block is built in ASAP7 for 900 MHz as a top level (`manisa_vds`) with one hardened bank partition
-(`vds_bank`) placed four times, 27 SRAM macros in all. It comes in two revisions: the base, and an ECO of the
-routed base that moves the feature stream to the east edge for the next chip floorplan.
+stream. The block is built in ASAP7 for 900 MHz, with a 1 GHz speed grade of the same layouts, as a top
+level (`manisa_vds`) with one hardened bank partition (`vds_bank`) placed four times, 27 SRAM macros in all.
+It comes in two revisions: the base, and an ECO of the routed base that moves the feature stream to the east
+edge for the next chip floorplan.
 
-<img src="runs/manisa_vds_release.png" width="540" alt="Routed top level of release 1.1 (base revision)">
+<img src="runs/manisa_vds_release12.png" width="540" alt="Routed top level of release 1.2 (base revision)">
 
-## Release 1.1
+## Release 1.2, the 1 GHz grade
+
+**Release 1.2 is signed off: every level of both revisions passes sign-off with `--release` at both grades,
+and every own script passes at both.** It is commit d49248d. One `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of that commit (run rel12d, 161 minutes, at most 36.6 GB in use) rebuilt every level of both
+revisions to GDS once and gave SIGNOFF PASS with `--release` for all six configurations: `vds_bank` and
+`vds_bank_1ghz` (29 checks each), `manisa_vds` and `manisa_vds_1ghz` (31 each, three faults caught),
+`manisa_vds_eco` and `manisa_vds_eco_1ghz` (31 each). Its record check compared the figures with
+`runs/signoff.csv` as record runs rec2 and fig1 wrote it on the same layouts. eqcheck proved the ECO's routed
+netlist equivalent, and the hand-off views of both revisions were built and checked with Liberty and SDC for
+each grade. Release 1.1 (commit 7097130, next section but one) is the previous release.
+
+The release adds a 1 GHz speed grade of both revisions: clk at 1.000 ns, the port budgets at their absolute
+delays, and one layout per revision that is signed off under both grades' limits (`vds_bank_1ghz`,
+`manisa_vds_1ghz` and `manisa_vds_eco_1ghz` beside the 900 MHz configurations). The constraints of both grades
+come from one source, since each mode's file takes the period from `constraints/clk_900mhz.sdc` or
+`constraints/clk_1ghz.sdc`. The layout flow closes every level at 1.000 ns and keeps release 1.1's outline,
+channels, macro places and signal pins. The specification's section "1 GHz grade" describes the grade,
+[runs/grade_1ghz.rst](runs/grade_1ghz.rst) records its runs, and [runs/release.rst](runs/release.rst) its
+release runs.
+
+Closed in release 1.2:
+
+- The 1 GHz grade at every level, with 0 differences from release 1.1's die, macro places and signal pins
+  (own check). The bank's floorplan had sized its core from the smaller 1 GHz netlist (one row lower, shifting
+  the top's north banks) and the top's pin placer had moved 589 of 737 pins along their edges; both now hold
+  release 1.1's places.
+- The chip testbench's map latency watch. In reset_both, which starts from a random state, it opened at the
+  one clk edge between the end of the random phase and the fall of `rst_n`, and judged the map writes of a
+  design that had not been reset: the 900 MHz tops of the first release run (rel12b, commit b2ed758) failed
+  gate simulation there from seed 1 and from all ones, and release 1.1's own netlists fail the same edge at
+  1 GHz from 9 of 25 starts. The watch now waits for the core reset to act, as the output scoreboards do
+  (commit 62c1396, the one change to the testbench); every other watch and check was read for the same gap
+  and has none. With the mended watch all 200 starts of the reset run pass on release 1.1's and rel12b's
+  netlists at both periods (run seeds2), a planted map write after each core reset fails it (a third fault,
+  run f21), and the top's mutant score is unchanged (96.7%, run m21).
+- The release run fits a session: both grades' sign-offs of a level run side by side on four cores each.
+  The first release run on the mended testbench (rel12c, commit 992d5cc) started with about 20 GB of free disk,
+  and the top sign-offs' fault copies ran out of space (faults check ERROR at `manisa_vds` and
+  `manisa_vds_1ghz`, 30 other checks passed at each); it was stopped. `make signoff` now stops at its start
+  with under 45 GB free in `build/` or in the sign-off's scratch folder, and prints the least free space.
+
+Figures of rel12d at both grades (one layout per level, the layouts of rel12b rebuilt unchanged; the 900 MHz
+figures of release 1.1 are in the table of its section):
+
+| target (the specification's) | limit | bank, 900 MHz / 1 GHz | top, base, 900 MHz / 1 GHz | top, ECO, 900 MHz / 1 GHz |
+|---|---|---|---|---|
+| verdict with `--release` | SIGNOFF PASS | PASS / PASS | PASS / PASS | PASS / PASS |
+| setup, func, SS, 30 ps uncertainty | slack >= 0 | +153.5 / +42.5 ps | +148.0 / +37.0 ps | +126.2 / +15.2 ps (`m_feat_tready` to `u_feat_out`'s gate) |
+| setup, func, TT and FF | slack >= 0 | +322.6, +375.9 / +211.6, +264.9 ps | +263.9, +316.9 / +152.9, +205.9 ps | +230.0, +283.0 / +119.0, +172.0 ps |
+| hold, func and shift, SS and FF (one layout) | slack >= 0 | +29.1 and +9.5 ps | +29.5 and +6.8 ps | +29.5 and +6.8 ps |
+| flat timing across the hierarchy, setup SS (own script) | slack >= 0 | +153.5 / +42.5 ps | +148.0 / +37.0 ps | +130.9 / +19.9 ps |
+| flat hold, FF (own script) | slack >= 0 | +9.5 ps | +6.8 ps | +6.8 ps |
+| clock insertion and skew, SS, flat (own script) | 590 ps, 100 ps | 236.0 to 261.5 ps alone, 25.5 ps | 482.8 to 555.7 ps, 72.9 ps | the same tree (frozen) |
+| SLVT share (own script); the grade's cost | 25% | 1.41% (release 1.1: 0.13%) | 1.91% (0.71%) | 1.92% (0.71%) |
+| static IR drop, 3% per rail | 1.0% / 0.9% bank, 2.0% / 2.1% top | 0.458% / 0.509% | 1.842% / 2.042% | 1.842% / 2.042% |
+| total power, workload at TT | | 35.3 / 39.2 mW | 167.4 / 185.6 mW (SRAMs 160.9 / 178.5) | 167.4 / 185.6 mW |
+| map latency, child rate (bench) | 14 cycles, 97% | | 12 cycles, 100.0% | 12 cycles, 100.0% |
+| placed cells | estimates | 18,549 | 29,744; 103,940 at all levels | 29,744 |
+| ECO cells changed (own script) | 1,500 | | | 267: 9 resized, 265 moved (some both), no new flop |
+| release 1.1 outline, macros and pins (own script) | unchanged | 0 differences | 0 differences | 0 differences |
+| faults planted in a copy (sign-off faults check) | each caught | | 3 of 3 caught at both grades | |
+| reset_both from 25 starts, mended testbench (seeds2) | no failure | | 0 of 25 at each period | 0 of 25 at each period |
+
+
+Open: none of the specification's targets. Not misses of a limit:
+
+- The top's clock tree root buffer `clkbuf_0_clk` stands at (22.7, 50.8) um, about 40 um north of the clock
+  pin's corner (release 1.1: (32.4, 10.8) um). The tree builder split the top's own 2,601 loads, which release
+  1.1 fed from one branch, into a delayed west branch and an early north-east branch (136 flops and 43 of the
+  141 clock gates), and put the root among its three loads; the root's output is reached 15.9 ps later. The
+  clock pin, the tree's entry, is on its released shape. Why the rebuilt placement led the builder to split was
+  not traced. Record: the 1 GHz grade's "The top's clock tree since release 1.1".
+- The flat clock skew is 72.9 ps (release 1.1: 47.9 ps, limit 100 ps): the latest top register, a gated
+  reorder-buffer register, is 18.0 ps later (the later root and three more tree stages, 16 against 13), and the
+  earliest bank macro 7.0 ps sooner (the rebuilt bank reaches its macros 27 ps sooner, with no delay buffer on
+  that branch). No tree change was made for release 1.2.
+- The top's registers are balanced to the bank view's longest clock path, not to the banks' mean; the 15 ps
+  input margin stands in for that gap at the ports, and the own flat timing is the check that sees it (flat
+  hold at FF +6.8 ps).
+- Surviving mutants are misses of the bench, each with its reason in [runs/mutants.rst](runs/mutants.rst): at
+  the bank 2 of 30 and 1 of 20 control mutants with the bank testbench, and at the top 1 of 30 (`~start` stuck
+  at 1 in bank 0's `rsp_idle`, which changes no port of the top). At a release sign-off counts the chip
+  testbench alone, which leaves the bank at 3 of 30 and 2 of 20.
+- The drain start assertion does not see a request that the bank took one cycle before `drn_start`.
+- Sign-off's timer reads output ports that refer to a register up to 36 ps better than the layout tool does;
+  the layout tool read the ECO's `m_feat_tdata[183]` at -19.3 ps at 1 GHz where sign-off reads +40.0 ps.
+- DRC is judged on the windows that sign-off draws. Figures that rest on the SRAMs' typical-only views are
+  estimates: SRAM paths, power and IR drop.
+- The placed count of all levels (103,940) is 93.6% of the plan's 111,000, with `LANES` = 16; the counts are
+  reported as they come.
+- The ECO's own checks run alone for about 27 minutes at the end of `make signoff`, since they read the ECO
+  sign-off's files.
+
+## Release 1.1 (the previous release)
 
 **Release 1.1 is signed off: every level of both revisions passes sign-off with `--release` and every own
 script passes.** It is commit 7097130. One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that
@@ -20,7 +115,7 @@ gave SIGNOFF PASS with `--release` for `vds_bank` (bank-s12, 29 checks), the bas
 checks, the two faults included) and the ECO top `manisa_vds_eco` (eco-s8, 31 checks). Its record check
 compared the figures with `runs/signoff.csv` as record runs bank-s10, top-s13 and eco-s7 wrote it on the same
 layouts. Every own script passed, eqcheck proved the ECO's routed netlist equivalent, and the hand-off views of
-both revisions were built and checked. The 1 GHz work after it changed the flow and the layouts (next section);
+both revisions were built and checked. The 1 GHz work after it changed the flow and the layouts (release 1.2);
 release 1.1's layouts are rebuilt from commit 7097130.
 
 The first release run of release 1.1 (rel2, commit 86ff91a) passed sign-off at every level but failed the own
@@ -53,89 +148,17 @@ Closed in release 1.1:
   top's own registers, passed. The repairs now keep 15 ps of hold on the inputs timed on clk; flat hold at FF
   is +8.1 ps.
 
-Open: none of the specification's targets. Not misses of a limit:
-
-- Surviving mutants are misses of the bench, each with its reason in [runs/mutants.rst](runs/mutants.rst): at
-  the bank 2 of 30 and 1 of 20 control mutants with the bank testbench (the reduce match, the replay select and
-  the feature write enable during a drain, each needing a `drn_start` that the interface forbids), and at the
-  top 1 of 30 (`~start` stuck at 1 in bank 0's `rsp_idle`, which changes no port of the top and was caught at
-  the bank's pins by a probe of our own). At a release sign-off counts the chip testbench alone, which leaves the
-  bank at 3 of 30 and 2 of 20.
-- The drain start assertion does not see a request that the bank took one cycle before `drn_start`.
-- Sign-off's timer reads output ports that refer to a register up to 36 ps better than the layout tool does,
-  because it takes the register's arrival on the side of the data (correlation record). The layout's view is
-  the pessimistic one. On the rebuilt top the feature group's hold differs by 19.3 ps, also on sign-off's
-  side, and was not split into its parts.
-- The top's registers are balanced to the bank view's longest clock path, not to the banks' mean; the 15 ps
-  input margin stands in for that gap at the ports, and the own flat timing is the check that sees it.
-- DRC is judged on the windows that sign-off draws. Figures that rest on the SRAMs' typical-only views are
-  estimates: SRAM paths, power and IR drop.
-- The placed count of all levels (100,681) is 90.7% of the plan's 111,000, with `LANES` = 16; the counts
-  are reported as they come.
+Open at release 1.1: none of the specification's targets. Its items that were not misses of a limit (the
+surviving mutants, the drain start assertion's blind cycle, the timer difference at output ports, the top's
+balance to the bank view's longest clock path, DRC on sampled windows and the SRAM-based estimates) stand in
+release 1.2's list above; its placed count was 100,681 of all levels.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the reviews are in [doc/design_review.rst](doc/design_review.rst),
 the hand-off views are described in [doc/integration.rst](doc/integration.rst), and the runs are recorded in
 [runs/](runs/runs.rst), the release runs in [runs/release.rst](runs/release.rst).
 
-## Release 1.2, the 1 GHz grade (not made)
-
-The work after release 1.1 adds a 1 GHz speed grade of both revisions: clk at 1.000 ns, the port budgets at
-their absolute delays, and one layout per revision that is signed off under both grades' limits
-(`vds_bank_1ghz`, `manisa_vds_1ghz` and `manisa_vds_eco_1ghz` beside the 900 MHz configurations). The
-constraints of both grades come from one source, since each mode's file takes the period from
-`constraints/clk_900mhz.sdc` or `constraints/clk_1ghz.sdc`. The layout flow closes every level at 1.000 ns and
-keeps release 1.1's outline, channels, macro places and signal pins. The specification's section "1 GHz grade"
-describes the grade, [runs/grade_1ghz.rst](runs/grade_1ghz.rst) records its runs, and
-[runs/release.rst](runs/release.rst) its release run.
-
-**Release 1.2 is not made: the 900 MHz tops fail one gate simulation item, which the testbench causes.** The
-release run rel12b (commit b2ed758, one `make signoff SIGNOFF_ARGS=--release` from a clean checkout, 186
-minutes, at most 35.5 GB in use) rebuilt every level of both revisions once and gave:
-
-- SIGNOFF PASS with `--release` for `vds_bank` and `vds_bank_1ghz` (29 checks each), `manisa_vds_1ghz` (31,
-  both faults caught) and `manisa_vds_eco_1ghz` (31); the record check passed at each.
-- SIGNOFF FAIL for `manisa_vds` and `manisa_vds_eco` (30 checks passed each): gatesim, run reset_both of the
-  final netlist from seed 1 and from all ones, the one item that `tb/pending` lists. Under `--release` nothing
-  may be open, and the grade may not list a 900 MHz item, so these two stay unsigned.
-- Every own script passed at both grades, eqcheck proved the ECO's routed netlist equivalent, and the hand-off
-  views of both revisions were built and checked with Liberty and SDC for each grade.
-
-The failing item: the testbench's map latency watch opens at one clk edge after the random phase of reset_both
-and before `rst_n` falls, so it judges the map writes of a design that has never been reset. Whether a write
-falls on that edge changes with the netlist and the period: run seeds1 (`tests/reset_seeds.sh`, 25 starts)
-finds release 1.1's own final netlists failing the same run at 1 GHz in 9 (base) and 7 (ECO) of 25 starts,
-seed 1 among them, and the rebuilt ones at 900 MHz in 3 of 25. A copy of the testbench that keeps the watch
-off until the core reset has acted passes. The testbench is locked, so the change waits; the design and the
-layouts were not changed to dodge the run.
-
-Found and fixed on the way: the bank's floorplan had sized its core from the smaller 1 GHz netlist (one row
-lower, shifting the top's north banks) and the top's pin placer had moved 589 of 737 pins along their edges;
-both now hold release 1.1's places, and an own check compares every level's die, macros and signal pins with
-release 1.1's layout (0 differences in rel12b). The first attempt at the release run (rel12a) hung on the
-schedule script's bare `wait`.
-
-Figures of rel12b at both grades (one layout per level; the 900 MHz figures of release 1.1 are in the table
-after this one):
-
-| target (the specification's) | limit | bank, 900 MHz / 1 GHz | top, base, 900 MHz / 1 GHz | top, ECO, 900 MHz / 1 GHz |
-|---|---|---|---|---|
-| verdict with `--release` | SIGNOFF PASS | PASS / PASS | FAIL (listed gatesim item) / PASS | FAIL (listed gatesim item) / PASS |
-| setup, func, SS, 30 ps uncertainty | slack >= 0 | +153.5 / +42.5 ps | +148.0 / +37.0 ps | +126.2 / +15.2 ps (`m_feat_tready` to `u_feat_out`'s gate) |
-| setup, func, TT and FF | slack >= 0 | +322.6, +375.9 / +211.6, +264.9 ps | +263.9, +316.9 / +152.9, +205.9 ps | +230.0, +283.0 / +119.0, +172.0 ps |
-| hold, func and shift, SS and FF (one layout) | slack >= 0 | +29.1 and +9.5 ps | +29.5 and +6.8 ps | +29.5 and +6.8 ps |
-| flat timing across the hierarchy, setup SS (own script) | slack >= 0 | +153.5 / +42.5 ps | +148.0 / +37.0 ps | +130.9 / +19.9 ps |
-| flat hold, FF (own script) | slack >= 0 | +9.5 ps | +6.8 ps | +6.8 ps |
-| clock insertion and skew, SS, flat (own script) | 590 ps, 100 ps | 236.0 to 261.5 ps alone, 25.5 ps | 482.8 to 555.7 ps, 72.9 ps | the same tree (frozen) |
-| SLVT share (own script); the grade's cost | 25% | 1.41% (release 1.1: 0.13%) | 1.91% (0.71%) | 1.92% (0.71%) |
-| static IR drop, 3% per rail | 1.0% / 0.9% bank, 2.0% / 2.1% top | 0.458% / 0.509% | 1.842% / 2.042% | 1.842% / 2.042% |
-| total power, workload at TT | | 35.3 / 39.2 mW | 167.4 / 185.6 mW (SRAMs 160.9 / 178.5) | 167.4 / 185.6 mW |
-| map latency, child rate (bench) | 14 cycles, 97% | | 12 cycles, 100.0% | 12 cycles, 100.0% |
-| placed cells | estimates | 18,549 | 29,744; 103,940 at all levels | 29,744 |
-| ECO cells changed (own script) | 1,500 | | | 267: 9 resized, 265 moved (some both), no new flop |
-| release 1.1 outline, macros and pins (own script) | unchanged | 0 differences | 0 differences | 0 differences |
-
-## Targets and measured results
+## Release 1.1 targets and measured results
 
 Every figure below comes from the release run rel3 on commit 7097130 (record in
 [runs/release.rst](runs/release.rst)). Its sign-off runs are bank-s12 (`vds_bank`), top-s14 (`manisa_vds`,
@@ -188,7 +211,7 @@ the GDS, Verilator and Python 3 run the bench and the own scripts, and `make mod
 
 | command | what it does |
 |---|---|
-| `make signoff` | every level of both revisions rebuilt once from a clean checkout to GDS, each layout signed off at both grades (two sign-offs side by side), checked by the own scripts, the ECO proved equal to the RTL, and the hand-off views of both revisions built and checked; `SIGNOFF_ARGS=--release` for a release (rel12b, both grades: 186 minutes, at most 35.5 GB in use, time and memory by step in build/signoff_steps.txt) |
+| `make signoff` | every level of both revisions rebuilt once from a clean checkout to GDS, each layout signed off at both grades (two sign-offs side by side), checked by the own scripts, the ECO proved equal to the RTL, and the hand-off views of both revisions built and checked; `SIGNOFF_ARGS=--release` for a release (rel12d, both grades: 161 minutes, at most 36.6 GB in use, time and memory by step in build/signoff_steps.txt); it stops at its start with under 45 GB free in `build/` or in the scratch folder (`SIGNOFF_MIN_FREE_GB`) |
 | `make check` | the landing checks that CI runs: model self-test, cases and 1 GHz design files up to date, lock, bench and mutants, both levels through detailed placement, equivalence, floorplan check, early sign-off at both grades |
 | `make bank-dpl`, `make top-dpl` | one level through detailed placement (other stages: synth, floorplan, pdn, scan, gpl, timing, picture, views) |
 | `make eco`, `make eco-own`, `make eco-equiv` | the ECO revision on the routed base top, its own checks, and its equivalence proof |
