@@ -22,7 +22,7 @@ revisions to GDS once and gave SIGNOFF PASS with `--release` for all six configu
 `manisa_vds_eco` and `manisa_vds_eco_1ghz` (31 each). Its record check compared the figures with
 `runs/signoff.csv` as record runs rec2 and fig1 wrote it on the same layouts. eqcheck proved the ECO's routed
 netlist equivalent, and the hand-off views of both revisions were built and checked with Liberty and SDC for
-each grade. Release 1.1 (commit 7097130, next section but one) is the previous release.
+each grade. Release 1.1 (commit 7097130, next section) is the previous release.
 
 The release adds a 1 GHz speed grade of both revisions: clk at 1.000 ns, the port budgets at their absolute
 delays, and one layout per revision that is signed off under both grades' limits (`vds_bank_1ghz`,
