@@ -29,6 +29,7 @@
     "files": [
       "rtl/manisa_vds.v",
       "rtl/vds_apb.v",
+      "rtl/vds_revision_id.v",
       "rtl/vds_broadcast.v",
       "rtl/vds_coord_writer.v",
       "rtl/vds_core_config.v",

@@ -38,7 +38,13 @@ module vds_apb (
   localparam [9:0] ADDR_LAST_OVERFLOW = 10'h007;
   localparam [9:0] ADDR_ID            = 10'h008;
 
-  localparam [31:0] ID_VALUE = 32'h5644_5301;
+  // ID is "VDS" and the revision byte, which comes from the tie cells of vds_revision_id
+  localparam [23:0] ID_DESIGN = 24'h56_4453;
+  wire [7:0] id_revision;
+
+  vds_revision_id u_revision_id (
+    .revision (id_revision)
+  );
 
   // SYNCHRONISERS
   wire cfg_ack_sync;
@@ -168,7 +174,7 @@ module vds_apb (
       ADDR_LAST_PARENTS:  read_value = {20'd0, last_parents};
       ADDR_LAST_DROPPED:  read_value = {18'd0, last_dropped};
       ADDR_LAST_OVERFLOW: read_value = {18'd0, last_overflow};
-      ADDR_ID:            read_value = ID_VALUE;
+      ADDR_ID:            read_value = {ID_DESIGN, id_revision};
       default:            read_value = 32'd0;
     endcase
   end
