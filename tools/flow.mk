@@ -178,7 +178,7 @@ $(LAYOUT_DIR)/6_dpl.def: $(LAYOUT_DIR)/6_dpl.odb
 
 # The scan scripts that each stage sources
 $(SUMS)/4_scan: flow/scan_swap.tcl
-$(SUMS)/5_gpl: flow/scan_chains.tcl flow/scan_stitch.tcl
+$(SUMS)/5_gpl: flow/scan_chains.tcl flow/scan_stitch.tcl flow/spares.tcl $(wildcard $(STAGE_DIR)/trunk_stops.tcl)
 
 # TIMING BY MODE
 # The placed design timed with each mode's constraints

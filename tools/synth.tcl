@@ -23,6 +23,11 @@ set_keep_registers
 
 # The synchronisers stay modules, so their flops can be told apart from the ones that the scan swap takes
 set_keep_hierarchy vds_sync*
+# The revision byte's module, at the top, keeps its ports, and no constant passes them: the ID read logic
+# takes each bit from its tie cell's wire, which a metal revision moves
+if {[lsearch -glob $::env(RTL_FILES) */vds_revision_id.v] >= 0} {
+  set_keep_hierarchy -ports vds_revision_id
+}
 
 # SOURCES
 set blackboxes [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACKBOXES) : {}}]
