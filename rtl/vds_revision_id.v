@@ -1,14 +1,10 @@
-// Revision byte of the ID register, set by metal.
-//
-// Each bit of the byte is the output of a tie cell of its own: bit 0 of a tie-high cell, bits 1 to 7 of
-// tie-low cells, for revision 0x01. Synthesis keeps this module whole with its ports, so no constant passes
-// its border and the APB read logic takes every bit from a tie cell's wire; layout keeps the cells and their
-// nets. A metal revision changes the byte by moving a bit's wire from one tie cell's output to another's
-// (a 1 to the tie-high cell, a 0 to any tie-low cell), with no change to the base layers.
+// Revision byte of the ID register, one tie cell a bit.
 module vds_revision_id (
   output wire [7:0] revision
 );
 
+  // Synthesis keeps this module with its ports, so the read logic takes each bit from its tie cell and a
+  // metal revision can move a bit's wire to the tie-high cell (1) or to a tie-low cell (0).
   TIEHIx1_ASAP7_75t_R u_bit0 (.H (revision[0]));
   TIELOx1_ASAP7_75t_R u_bit1 (.L (revision[1]));
   TIELOx1_ASAP7_75t_R u_bit2 (.L (revision[2]));
