@@ -198,6 +198,14 @@ foreach net [get_nets -of_objects $cone] {
 foreach name [concat $clock_nets $frozen_cells] {
   dict set open $name 1
 }
+# Cells and nets that the base holds dont_touch already, the spare gates and tie cells with their tie nets,
+# stay out of these lists, so that they keep the mark when the lists are released
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { dict set open [$inst getName] 1 }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} { dict set open [$net getName] 1 }
+}
 set closed_nets [lmap net [get_nets *] {expr {[dict exists $open [get_full_name $net]] ? [continue] : $net}}]
 set closed_cells [lmap cell [get_cells *] {expr {[dict exists $open [get_full_name $cell]] ? [continue] : $cell}}]
 set_dont_touch $closed_nets

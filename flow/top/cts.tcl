@@ -59,47 +59,12 @@ puts "drain rows: $repeaters repeaters, in the channel and at y $band_y um"
 
 # BANK CLOCK TRUNK
 # The four bank clock pins meet at the centre of the array. A trunk of buffers brings the clock there from
-# the pin at the south-west corner: up the map channel to the height of the array's centre, over the west
-# column's macros and along the horizontal bank channel. Its last buffer stands at the centre and drives the
-# four pins alone. The tree builder then takes the trunk as a buffer with the banks' insertion delay behind
-# it, and delays the top's own registers and macros to match.
-lassign [box_um [$block findInst u_map0.u_ram]] - - map0_east -
-lassign [box_um [$block findInst u_map1.u_ram]] map1_west - - -
-set centre_x 0.0
-set centre_y 0.0
-foreach bank $banks {
-  lassign [pin_um [$bank findITerm clk]] x y
-  set centre_x [expr {$centre_x + $x / 4}]
-  set centre_y [expr {$centre_y + $y / 4}]
-}
-set port_box [[$block findBTerm clk] getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
-set map_channel_x [expr {($map0_east + $map1_west) / 2}]
-set trunk_path [list $port_x 0.0 $map_channel_x 4.0 $map_channel_x $centre_y $centre_x $centre_y]
-
-# Buffers at even steps from next to the pin to the centre. A step that falls on a macro moves east past it.
+# the pin at the south-west corner, on the stops of flow/top/trunk_stops.tcl. Its last buffer stands at the
+# centre and drives the four pins alone. The tree builder then takes the trunk as a buffer with the banks'
+# insertion delay behind it, and delays the top's own registers and macros to match.
+source flow/top/trunk_stops.tcl
 set trunk_stages 4
-set trunk_length 0.0
-foreach {x0 y0} [lrange $trunk_path 0 end-2] {x1 y1} [lrange $trunk_path 2 end] {
-  set trunk_length [expr {$trunk_length + abs($x1 - $x0) + abs($y1 - $y0)}]
-}
-set macro_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [box_um $inst] : [continue]}}]
-set stops {}
-for {set stage 0} {$stage < $trunk_stages} {incr stage} {
-  set distance [expr {5.0 + $stage * ($trunk_length - 5.0) / ($trunk_stages - 1)}]
-  foreach {x0 y0} [lrange $trunk_path 0 end-2] {x1 y1} [lrange $trunk_path 2 end] {
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    if {$distance <= $length} break
-    set distance [expr {$distance - $length}]
-  }
-  set x [expr {$x0 + ($x1 - $x0) * $distance / $length}]
-  set y [expr {$y0 + ($y1 - $y0) * $distance / $length}]
-  foreach box $macro_boxes {
-    lassign $box left bottom right top
-    if {$x > $left && $x < $right && $y > $bottom && $y < $top} { set x [expr {$right + 2.0}] }
-  }
-  lappend stops [list $x $y]
-}
+lassign [trunk_stops $block $trunk_stages] trunk_length stops centre_x centre_y
 
 # Each trunk buffer is set on a legal site at its stop and marked FIRM, so that legalisation moves the
 # logic round it. Left PLACED, the crowd of drain repeaters and channel logic pushed the third buffer 37 um
