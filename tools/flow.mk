@@ -178,7 +178,7 @@ $(LAYOUT_DIR)/6_dpl.def: $(LAYOUT_DIR)/6_dpl.odb
 
 # The scan scripts that each stage sources
 $(SUMS)/4_scan: flow/scan_swap.tcl
-$(SUMS)/5_gpl: flow/scan_chains.tcl flow/scan_stitch.tcl flow/spares.tcl $(wildcard $(STAGE_DIR)/trunk_stops.tcl)
+$(SUMS)/5_gpl: flow/scan_chains.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_plan.tcl $(wildcard $(STAGE_DIR)/trunk_stops.tcl)
 
 # TIMING BY MODE
 # The placed design timed with each mode's constraints
@@ -265,7 +265,12 @@ $(LAYOUT_DIR)/reports/ir_VDD.csv: $(LAYOUT_DIR)/6_dpl.odb flow/top/ir_estimate.t
 check-floorplan: $(LAYOUT_DIR)/6_dpl.odb
 	@$(LAYOUT_ENV) INPUT_DB=$< $(PIN) $(LAYPNR) -exit flow/check_floorplan.tcl
 
-.PHONY: congestion ir check-floorplan
+# Spare cell faults planted in a copy of the placed top, which the floorplan check must fail exactly
+spare-faults: $(LAYOUT_DIR)/6_dpl.odb
+	@mkdir -p $(LAYOUT_DIR)/spare_faults
+	@$(LAYOUT_ENV) INPUT_DB=$< OUTPUT_DB=$(LAYOUT_DIR)/spare_faults/6_dpl.odb $(PIN) $(LAYPNR) -exit tests/spare_faults.tcl
+
+.PHONY: congestion ir check-floorplan spare-faults
 congestion: $(LAYOUT_DIR)/6_congestion.rpt
 ir: $(LAYOUT_DIR)/reports/ir_VDD.csv
 include tools/backend.mk
