@@ -1,5 +1,5 @@
 # SPARE CELL GROUPS
-# The level sets spare_plan (UNIT GROUPS CLOCK PATTERNS, four words a unit) and spare_keepout (boxes in um).
+# The level's plan is in flow/spare_plan.tcl, and the level sets spare_keepout (boxes in um).
 # A unit's registers, as the first placement left them, are cut along the longer side of their bounding box
 # into one slice a group, and each group stands on the free sites nearest to its slice's centre.
 #
@@ -9,17 +9,8 @@ set spare_block [ord::get_db_block]
 set spare_db [ord::get_db]
 set spare_dbu [$spare_block getDbUnitsPerMicron]
 
-set spare_contents {
-  dff  SDFHx1_ASAP7_75t_L  2
-  inv  INVx1_ASAP7_75t_L   4
-  nand NAND2x1_ASAP7_75t_L 4
-  nor  NOR2x1_ASAP7_75t_L  4
-  aoi  AOI22x1_ASAP7_75t_L 2
-  oai  OAI22x1_ASAP7_75t_L 2
-  xor  XOR2x1_ASAP7_75t_L  2
-  buf  BUFx4_ASAP7_75t_L   2
-}
-set spare_tie_master TIELOx1_ASAP7_75t_L
+source flow/spare_plan.tcl
+set spare_plan [dict get $spare_plans [$spare_block getName]]
 
 # OBSTACLES
 # Boxes in database units: fixed and locked cells with their halos, blockages, regions and the level's
@@ -128,7 +119,8 @@ foreach {unit groups clock patterns} $spare_plan {
   set clock_net [spare_port_net $clock]
   set members {}
   foreach inst [$spare_block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         lassign [$inst getLocation] x y
@@ -138,7 +130,7 @@ foreach {unit groups clock patterns} $spare_plan {
     }
   }
   if {[llength $members] < $groups} {
-    error "spares: unit $unit matches [llength $members] cells by {$patterns}, fewer than its $groups groups"
+    error "spares: unit $unit matches [llength $members] registers by {$patterns}, fewer than its $groups groups"
   }
   set xs [lmap point $members {lindex $point 0}]
   set ys [lmap point $members {lindex $point 1}]

@@ -57,6 +57,7 @@ step bank-early-1ghz make bank-early GRADE_CONFIG=_1ghz
 step top-flow make top-dpl
 step top-equiv make top-equiv
 step top-floorplan make top-check-floorplan
+step top-spare-faults make top-spare-faults
 step top-released python3 signoff/own/released_floorplan.py check --def build/manisa_vds/6_dpl.def \
   --reference signoff/own/released/manisa_vds.txt
 step top-early make top-early

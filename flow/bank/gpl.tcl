@@ -5,14 +5,6 @@ source flow/load.tcl
 global_placement -timing_driven -density 0.62 -keep_resize_below_overflow 0
 
 # SPARE CELLS
-# Eight groups in the logic of the units where metal fixes land (the specification's "Spare cells" section):
-# lookup and insert at the bucket macros' corner, the reduce lanes, the FIFO and the drain
-set spare_plan {
-  lookup 2 clk {u_lookup.*}
-  reduce 3 clk {u_reduce.*}
-  fifo   1 clk {u_fifo.*}
-  drain  2 clk {u_drain.*}
-}
 set spare_keepout {}
 source flow/spares.tcl
 

@@ -13,18 +13,7 @@ set_dont_touch [get_nets -of_objects [get_pins {u_bank*/drn_data[*] u_bank*/drn_
 global_placement -timing_driven -density 0.60 -keep_resize_below_overflow 0
 
 # SPARE CELLS
-# Sixteen groups in the logic of the units where metal fixes land (the specification's "Spare cells" section):
-# the APB block on pclk, the others on clk. The trunk's stops, with the clock pin's corner at the first of
-# them, are kept 10 um clear.
-set spare_plan {
-  apb      3 pclk {u_apb.*}
-  input    2 clk  {u_input.*}
-  dispatch 2 clk  {u_dispatch.*}
-  rob      3 clk  {u_rob.* u_tile_control.*}
-  map      2 clk  {u_map_writer.* u_coord_writer.* u_map_stream.*}
-  drain    2 clk  {u_drain_control.* u_column0.* u_column1.*}
-  feature  2 clk  {u_feat_out.*}
-}
+# The trunk's stops, the clock pin's corner among them, are kept 10 um clear
 source flow/top/trunk_stops.tcl
 set spare_keepout {}
 foreach stop [lindex [trunk_stops [ord::get_db_block] 4] 1] {
