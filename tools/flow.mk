@@ -239,10 +239,11 @@ views: $(VIEW_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(
 
 # TOP LEVEL
 # The bank's views come from the bank's own flow, which a sub-make brings up to date. It runs on every call,
-# and the content stamps of the top's stages then decide whether anything changed.
+# and the content stamps of the top's stages then decide whether anything changed. It names the bank's own
+# folders, because folder settings on a top run's command line reach the sub-make too.
 ifeq ($(LEVEL),top)
 $(BLOCK_LEFS) $(BLOCK_LIBS) &: FORCE
-	$(MAKE) -f tools/flow.mk LEVEL=bank views
+	$(MAKE) -f tools/flow.mk LEVEL=bank SYNTH_DIR=build/synth/vds_bank LAYOUT_DIR=build/vds_bank views
 endif
 
 # One global route of the placed top, for its overflow and congestion report
