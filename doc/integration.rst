@@ -213,6 +213,14 @@ input delay   ``m_feat_tready``                             445 ps     580 ps
 Every other budget and the outline are the same in both, and only the
 feature stream's pins move.
 
+Both revisions hold the same spare cell groups (16 at the top, 8 in each
+bank) and the revision byte of ID, which reads 0x01. A metal-only revision
+of either one reconnects spare cells and moves the wire of each changed
+revision bit from its tie cell to the tie-high cell ``u_apb.u_revision_id.u_bit0``
+(a 1) or to a tie-low cell ``u_bit1`` to ``u_bit7`` (a 0). It changes no
+instance and no base layer. Such a revision comes with its own views, and
+its ID tells software which one it is (0x56445302 for the first).
+
 Estimates
 ---------
 

@@ -159,7 +159,8 @@ address register      bits    access reset      meaning
                                                 tile
 0x01C   LAST_OVERFLOW [13:0]  RO     0          children past 12,288 in the last completed
                                                 tile
-0x020   ID            [31:0]  RO     0x56445301 identification
+0x020   ID            [31:8]  RO     0x564453   identification ("VDS")
+                      [7:0]   RO     0x01       revision, set by metal ties
 ======= ============= ======= ====== ========== =============================================
 
 Register rules:
@@ -182,6 +183,9 @@ Register rules:
 - **[A7]** A read of several of TILES, the LAST registers and ERROR can
   straddle a snapshot update (specification, C3). Software that needs a
   consistent set reads TILES before and after.
+- ID reads 0x56445301. Its revision byte comes from tie cells, one a bit, so a
+  metal-only revision of the chip changes it (specification, Spare cells and
+  metal revisions). Software tells the revisions apart by this byte.
 - STATUS.CFG_BUSY is 1 for about 4 to 6 ``pclk`` cycles after each CONFIG
   write, after an APB reset while the defaults are sent, and after a core
   reset while CONFIG is sent again. It stays 1 for as long as the core is
