@@ -1,5 +1,11 @@
 source flow/load.tcl
 
+# REVISION TIES
+# Each bit of ID's revision byte keeps its own tie cell and wire, which tie repair would merge or replace
+set revision_ties [get_cells u_apb.u_revision_id.u_bit*]
+set_dont_touch $revision_ties
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $revision_ties]]
+
 # DRAIN ROWS
 # A drain row leaves its bank's channel edge and crosses the northern bank on M7, the one layer open over a
 # bank, to the north band. Placement estimates price it at the average wire and ask for repeaters midway,
