@@ -45,3 +45,4 @@ include tools/equiv.mk
 include tools/own.mk
 include tools/handoff.mk
 include tools/eco.mk
+include tools/metal.mk

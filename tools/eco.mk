@@ -138,7 +138,7 @@ eco-equiv: $(ECO_DIR)/final.odb
 # and on sign-off's extraction of it (signoff run signoff/manisa_vds_eco.toml, into ECO_SIGNOFF_DIR).
 ECO_COMPARE = $(ECO_PIN) python3 signoff/own/eco_layout.py
 ECO_OWN_CHECKS := eco-own-cells eco-own-flops eco-own-pins eco-own-scan eco-own-clock eco-own-flat eco-own-layout \
-  eco-own-released
+  eco-own-released eco-own-id
 
 .PHONY: eco-own $(ECO_OWN_CHECKS)
 eco-own-cells:
@@ -171,6 +171,10 @@ eco-own-layout:
 eco-own-released:
 	$(call own_run,released_eco,python3 signoff/own/released_floorplan.py check --def $(ECO_DIR)/final.def \
 	  --reference signoff/own/released/manisa_vds_eco.txt)
+
+eco-own-id:
+	$(call own_run,id_eco,$(ECO_PIN) python3 signoff/own/id_trace.py --netlist $(ECO_SIGNOFF_DIR)/layout/final.v \
+	  --libs $(OWN_CELL_LIBS))
 
 eco-own-flat:
 	@failed=0; for grade in $(OWN_GRADES); do for run in func_SS shift_SS func_FF shift_FF; do \

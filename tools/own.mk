@@ -97,10 +97,16 @@ own-released-%:
 	$(call own_run,released_$*,python3 signoff/own/released_floorplan.py check --def $(OWN_LAYOUT_$*)/final.def \
 	  --reference signoff/own/released/$(OWN_DESIGN_$*).txt)
 
+# REVISION BYTE
+# Each bit of ID's revision byte read from its own tie cell in the top's final netlist
+own-id-top:
+	$(call own_run,id_top,$(OWN_PIN) python3 signoff/own/id_trace.py --netlist $(OWN_OUT_top)/layout/final.v \
+	  --libs $(OWN_CELL_LIBS))
+
 # ALL CHECKS OF A LEVEL
 # Every check runs, and the level fails if any of them does. The four-state run is of the top's RTL.
 OWN_CHECKS_bank := own-scan-bank own-clock-bank own-flat-bank own-layout-bank own-released-bank
-OWN_CHECKS_top := own-scan-top own-clock-top own-flat-top own-layout-top own-released-top own-fourstate
+OWN_CHECKS_top := own-scan-top own-clock-top own-flat-top own-layout-top own-released-top own-fourstate own-id-top
 
 own-bank own-top: own-%:
 	@failed=""; for check in $(OWN_CHECKS_$*); do $(OWN_MAKE) $$check || failed="$$failed $$check"; done; \
@@ -108,4 +114,4 @@ own-bank own-top: own-%:
 	echo "own checks of $*: all passed"
 
 # The checks of one level are matched by pattern, so only these are phony
-.PHONY: own-bank own-top own-fourstate own-flat-run own-eco-budgets
+.PHONY: own-bank own-top own-fourstate own-flat-run own-eco-budgets own-id-top
