@@ -275,3 +275,27 @@ spare-faults: $(LAYOUT_DIR)/6_dpl.odb
 congestion: $(LAYOUT_DIR)/6_congestion.rpt
 ir: $(LAYOUT_DIR)/reports/ir_VDD.csv
 include tools/backend.mk
+
+# TREE VIEWS OF THE BANK
+# The top's tree stage balances its registers against copies of the bank's slow and fast views whose clock
+# tree path arcs carry the mean clock arrival at the bank's registers, timed on the bank's routed layout as
+# its views are. The stage reads the true views back after the tree (flow/top/cts.tcl), and laypnr's note
+# that the copies and the true views hold the same cell (STA-9719) is let through there.
+ifeq ($(LEVEL),top)
+BANK_LAYOUT_DIR := build/vds_bank
+TREE_BLOCK_LIBS := $(foreach corner,SS FF,$(LAYOUT_DIR)/libs/vds_bank_$(corner)_tree.lib)
+$(LAYOUT_DIR)/libs/vds_bank_%_tree.lib: $(BANK_VIEW_DIR)/vds_bank_%.lib $(BANK_LAYOUT_DIR)/10_final.odb $(BANK_LAYOUT_DIR)/final.spef \
+  flow/top/bank_tree_view.tcl flow/load.tcl tools/stage.tcl $(SDC_GRADE) constraints/vds_bank_views.sdc constraints/vds_bank_common.sdc
+	@mkdir -p $(dir $@) $(LAYOUT_DIR)/logs
+	@DESIGN=vds_bank PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE='$(DONT_USE_LAYOUT)' \
+	LIB_FILES='$(filter-out $(MACRO_LIBS),$(call corner_libs,$*)) $(foreach macro,$(MACROS_bank),$(NLDM)/$(macro).lib)' \
+	SIGNAL_LAYERS=$(SIGNAL_LAYERS_bank) CLOCK_LAYERS=$(SIGNAL_LAYERS_bank) INPUT_DB=$(BANK_LAYOUT_DIR)/10_final.odb \
+	VIEW_SPEF=$(BANK_LAYOUT_DIR)/final.spef SDC_FILE='$(SDC_GRADE) constraints/vds_bank_views.sdc' BLOCK_VIEW=$< OUTPUT_LIB=$@ \
+	STAGE_SCRIPT=flow/top/bank_tree_view.tcl STAGE_CHECKS= \
+	$(PIN) $(LAYPNR) -exit tools/stage.tcl > $(LAYOUT_DIR)/logs/tree_view_$*.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/tree_view_$*.log; exit 1; }
+	@grep -h "^bank clock pins\|^max clock tree path" $(LAYOUT_DIR)/logs/tree_view_$*.log
+$(SUMS)/7_cts: $(TREE_BLOCK_LIBS)
+$(LAYOUT_DIR)/7_cts.odb: private LAYOUT_ENV += TREE_BLOCK_LIBS='$(TREE_BLOCK_LIBS)'
+$(LAYOUT_DIR)/7_cts.odb: private LAYPNR_ALLOW += --allow STA-9719
+endif
