@@ -3,11 +3,11 @@
 # top scan_en also reaches the pclk chain, and its setup budget is that of the shift mode's 10 ns period,
 # which sign-off times on its own. Its setup paths are left out here and its hold paths kept.
 #
-# A hold margin, where a repair asks for one, is taken off the early budget of every input timed on clk. The
-# top's own registers take the clock about 14 ps after the banks' registers on average (FF, flat), because
-# the tree builder balances them to the bank view's longest clock path. Sign-off refers the budgets to the
-# mean of the top's registers, the flat timing to the mean of all, which lies 8.6 ps earlier, and there a
-# scan input read -0.3 ps of hold where sign-off read +8.3 ps.
+# A hold margin, where a repair asks for one, is taken off the early budget of every input timed on clk.
+# Sign-off refers the budgets to the mean of the top's registers, the flat timing to the mean of all
+# registers. In release 1.1 the top's registers took the clock about 14 ps after the banks' on average, and
+# a scan input read -0.3 ps of hold in the flat timing where sign-off read +8.3 ps. The tree now balances
+# them to the banks' mean arrival, and the margin stays.
 proc read_constraints {{hold_margin 0}} {
   foreach sdc $::env(SDC_FILE) {
     read_sdc $sdc

@@ -1,3 +1,23 @@
+# BANK VIEWS FOR THE TREE
+# The tree builder balances the top's registers to the insertion delay in the bank's view, which is the latest
+# arrival at the bank's registers. For the tree the stage loads copies whose clock tree path arcs carry the
+# mean arrival instead (flow/top/bank_tree_view.tcl), and it reads the true views again once the tree stands.
+# The copies differ from them in these arcs alone. The timer takes pins and functions from the first library
+# that it reads and delays from the last.
+set true_views {}
+foreach copy $::env(TREE_BLOCK_LIBS) {
+  set true_name [string map {_tree.lib .lib} [file tail $copy]]
+  foreach variable {LIB_FILES FAST_LIB_FILES} corner {slow fast} {
+    set index [lsearch -glob $::env($variable) */$true_name]
+    if {$index >= 0} {
+      dict set true_views $corner [lindex $::env($variable) $index]
+      set ::env($variable) [lreplace $::env($variable) $index $index $copy]
+    }
+  }
+}
+if {[dict size $true_views] != 2} {
+  error "tree views $::env(TREE_BLOCK_LIBS) replace [dict size $true_views] of the two corners' bank views"
+}
 source flow/load_corners.tcl
 source flow/top/constraints.tcl
 source flow/summary.tcl
@@ -149,17 +169,71 @@ foreach bank $banks {
 puts [format "bank clock trunk: %.0f um, %d buffers, the last at (%.1f, %.1f)" \
   $trunk_length $trunk_stages $centre_x $centre_y]
 
+# CLOCK ROOT
+# The root buffer stands beside the clock pin, in the row of the trunk's first buffer, and drives the trunk
+# and the top's own tree. The tree builder would add a root of its own among the cells that it drives, 36 um
+# up the west edge in one layout. With the port's net closed to it, the builder builds from this buffer.
+set port_box [[$block findBTerm clk] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_net [$block findNet clk]
+set root [odb::dbInst_create $block $trunk_master clkbuf_root]
+set root_net [odb::dbNet_create $block clknet_root]
+$root_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+[$root findITerm A] connect $port_net
+[$root findITerm Y] connect $root_net
+set off [place_firm $root $port_x [lindex $stops 0 1]]
+puts [format "clock root at (%.1f, %.1f), %.2f um off its stop" \
+  {*}[lmap v [$root getLocation] {expr {$v / double($dbu)}}] $off]
+
 global_connect
 detailed_placement
-set_dont_touch [concat [lmap cell $trunk_cells {get_cells [$cell getName]}] \
-  [get_nets clknet_trunk_*]]
+set_dont_touch [concat [lmap cell [linsert $trunk_cells 0 $root] {get_cells [$cell getName]}] \
+  [get_nets {clk clknet_trunk_*}]]
 
 # TREE
-# LVT buffers only. -max_skew bounds the top's own tree, its routing reserve included; the banks add up to
-# about 32 ps inside.
+# LVT buffers only. -max_skew bounds the top's own tree, its routing reserve included. The banks add about
+# 40 ps inside.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -max_skew 40
+
+# The builder may still put buffers between the root and the trunk, among the cells that they drive (21 um up
+# the west edge in one layout). Their net then runs down to the trunk and back up to the tree. Each of them is
+# moved beside the root, so that the trunk and the top's tree part at the corner.
+set driver [[[[[$block findInst clkbuf_trunk_1] findITerm A] getNet] getFirstOutput] getInst]
+set moved {}
+while {[$driver getName] ne [$root getName]} {
+  set off [place_firm $driver $port_x [lindex $stops 0 1]]
+  puts [format "tree buffer %s moved to (%.1f, %.1f), %.2f um off the root's stop" [$driver getName] \
+    {*}[lmap v [$driver getLocation] {expr {$v / double($dbu)}}] $off]
+  lappend moved [$driver getName]
+  set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+}
+if {[llength $moved]} {
+  detailed_placement
+  set_dont_touch [get_cells $moved]
+}
+
+# TRUE BANK VIEWS
+# Every timing from here on reads the bank's true views. The stage stops where a corner still describes the
+# bank by its tree copy.
+dict for {corner view} $true_views {
+  read_liberty -corner $corner $view
+  set file [open $view]
+  set found [regexp {library \((\w+)\)} [read $file 200] - library]
+  close $file
+  if {!$found} {
+    error "$view: no library line"
+  }
+  with_output_to_variable lib_cell { report_lib_cell vds_bank -corner $corner }
+  if {![regexp -line "^Library $library\$" $lib_cell]} {
+    error "the $corner corner does not describe vds_bank by $library"
+  }
+}
 
 # SCAN ORDER BY LEAF
 source flow/scan_order.tcl
