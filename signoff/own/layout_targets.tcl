@@ -93,9 +93,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SLVT SHARE
-# Cells of this level alone, without fill, decap and taps
+# Cells of this level alone, without fill, decap and taps. The spare cells are counted apart too.
 set cells 0
 set slvt 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match DECAP* [$master getName]]} {
@@ -105,11 +106,16 @@ foreach inst [$block getInsts] {
   if {[string match *_SL [$master getName]]} {
     incr slvt
   }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+  }
 }
 if {!$cells} {
   stop "no cells in $final"
 }
 puts "FIGURE cells $cells"
+puts "FIGURE spare_cells $spares"
+puts "FIGURE cells_without_spares [expr {$cells - $spares}]"
 judge slvt_share_pct [format %.2f [expr {100.0 * $slvt / $cells}]] 0 25
 
 # DIE AND CHANNELS
