@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
 import argparse
-import gzip
 import itertools
 import os
 import random
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "own"))
+from cell_netlist import (  # noqa: E402
+    Connections, compile_function, fail, fan_in, propagate, read_libs, read_netlist,
+)
 
 TOP = "manisa_vds"
 GROUPS = ("spare_apb_0", "spare_apb_1", "spare_apb_2")
@@ -39,182 +43,14 @@ def report(name, passed, text):
     print(f"{name}: {text} {'pass' if passed else 'FAIL'}")
 
 
-def stop(message):
-    print(message)
-    print("CHECK FAIL")
-    sys.exit(1)
-
-
-def plain(name):
-    return name.strip().lstrip("\\").strip()
-
-
 def base_type(master):
     return re.sub(r"_ASAP7_75t_\w+$", "", master)
-
-
-# LIBERTY
-def read_libs(paths):
-    cells = {}
-    for path in paths:
-        if not os.path.isfile(path):
-            stop(f"missing library {path}")
-        opener = gzip.open if path.endswith(".gz") else open
-        with opener(path, "rt") as text:
-            cell = pin = None
-            depth = cell_depth = pin_depth = 0
-            for line in text:
-                words = line.strip()
-                found = re.match(r"cell\s*\(\s*\"?([^\s\")]+)\"?\s*\)", words)
-                if found and cell is None:
-                    cell = {"inputs": [], "outputs": {}, "state": False}
-                    cells[found.group(1)] = cell
-                    cell_depth = depth
-                elif cell is not None:
-                    found = re.match(r"pin\s*\(\s*\"?([^\s\")]+)\"?\s*\)", words)
-                    if found and pin is None:
-                        pin = found.group(1)
-                        pin_depth = depth
-                    elif re.match(r"(ff|latch|statetable|ff_bank|latch_bank)\s*\(", words):
-                        cell["state"] = True
-                    elif pin is not None and words.startswith("direction"):
-                        direction = words.split(":")[1].strip(" ;")
-                        if direction == "input":
-                            cell["inputs"].append(pin)
-                        elif direction == "output":
-                            cell["outputs"].setdefault(pin, None)
-                    elif pin is not None and re.match(r"function\s*:", words):
-                        cell["outputs"][pin] = words.split(":", 1)[1].strip(" ;\"")
-                depth += line.count("{") - line.count("}")
-                if pin is not None and depth <= pin_depth:
-                    pin = None
-                if cell is not None and depth <= cell_depth:
-                    cell = None
-    for cell in cells.values():
-        if any(function is None or re.search(r"\bIQN?\b", function) for function in cell["outputs"].values()):
-            cell["state"] = True
-    if not cells:
-        stop("no cell read from the libraries")
-    return cells
-
-
-def compile_function(function):
-    """A Liberty function as a Python function of pin words, one bit per state, under the mask M."""
-    items = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!'*&+|^()]", function)
-    position = 0
-
-    def peek():
-        return items[position] if position < len(items) else None
-
-    def take():
-        nonlocal position
-        position += 1
-        return items[position - 1]
-
-    def primary():
-        item = take()
-        if item == "!":
-            return f"(M ^ {primary()})"
-        if item == "(":
-            text = either()
-            if take() != ")":
-                raise ValueError(function)
-        elif item == "0":
-            text = "0"
-        elif item == "1":
-            text = "M"
-        elif re.match(r"[A-Za-z_]", item):
-            text = f"p[{item!r}]"
-        else:
-            raise ValueError(function)
-        while peek() == "'":
-            take()
-            text = f"(M ^ {text})"
-        return text
-
-    def product():
-        text = primary()
-        while peek() is not None and (peek() in ("*", "&", "!", "(") or re.match(r"[A-Za-z_01]", peek())):
-            if peek() in ("*", "&"):
-                take()
-            text = f"({text} & {primary()})"
-        return text
-
-    def exclusive():
-        text = product()
-        while peek() == "^":
-            take()
-            text = f"({text} ^ {product()})"
-        return text
-
-    def either():
-        text = exclusive()
-        while peek() in ("+", "|"):
-            take()
-            text = f"({text} | {exclusive()})"
-        return text
-
-    text = either()
-    if position != len(items):
-        raise ValueError(function)
-    return eval(f"lambda p, M: {text}")
-
-
-# NETLIST
-def read_netlist(path, cells):
-    if not os.path.isfile(path):
-        stop(f"missing netlist {path}")
-    text = open(path).read()
-    found = re.search(rf"^\s*module\s+{TOP}\b(.*?)^\s*endmodule", text, re.M | re.S)
-    if not found:
-        stop(f"{path}: no module {TOP}")
-    design = {"inputs": set(), "outputs": set(), "wires": set(), "instances": {}, "drivers": {}, "loads": {}}
-    for statement in found.group(1).split(";")[1:]:
-        statement = statement.strip()
-        if not statement:
-            continue
-        head = re.match(r"(input|output|inout|wire)\s+(\[(\d+):(\d+)\]\s*)?(.+)$", statement, re.S)
-        if head:
-            kind = {"input": "inputs", "output": "outputs"}.get(head.group(1), "wires")
-            for name in head.group(5).split(","):
-                name = plain(name)
-                if head.group(2):
-                    high, low = int(head.group(3)), int(head.group(4))
-                    design[kind].update(f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1))
-                else:
-                    design[kind].add(name)
-            continue
-        if re.match(r"(reg|supply[01]|tri)\b", statement):
-            continue
-        if statement.startswith("assign"):
-            stop(f"{path}: assignments are not read: {statement[:100]}")
-        instance = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, re.S)
-        if not instance:
-            stop(f"{path}: cannot read '{statement[:100]}'")
-        master, name = instance.group(1), plain(instance.group(2))
-        library = cells.get(master)
-        pins = {}
-        if library:
-            for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)", instance.group(3)):
-                if net.strip():
-                    pins[pin] = plain(net)
-        design["instances"][name] = (master, pins)
-        for pin, net in pins.items():
-            if pin in library["outputs"]:
-                if net in design["drivers"]:
-                    stop(f"{path}: net {net} has two drivers")
-                design["drivers"][net] = (name, pin)
-            else:
-                design["loads"].setdefault(net, []).append((name, pin))
-    if not design["instances"]:
-        stop(f"{path}: no instance read")
-    return design
 
 
 # MAP
 def read_map(path):
     if not os.path.isfile(path):
-        stop(f"missing map {path}")
+        fail(f"missing map {path}")
     spares = {}
     moved = []
     for number, line in enumerate(open(path), 1):
@@ -224,27 +60,27 @@ def read_map(path):
         if words[0] == "spare" and len(words) >= 4 and all("=" in word for word in words[3:]):
             name = words[1]
             if name in spares:
-                stop(f"map line {number}: spare {name} named twice")
+                fail(f"map line {number}: spare {name} named twice")
             inputs = dict(word.split("=", 1) for word in words[3:])
             if len(inputs) != len(words) - 3:
-                stop(f"map line {number}: a pin of {name} named twice")
+                fail(f"map line {number}: a pin of {name} named twice")
             spares[name] = {"type": words[2], "inputs": inputs, "line": number}
         elif words[0] == "pin" and len(words) == 5:
             if any(move["instance"] == words[1] and move["pin"] == words[2] for move in moved) \
                     or (words[1] in spares and words[2] in spares[words[1]]["inputs"]):
-                stop(f"map line {number}: pin {words[1]}.{words[2]} named twice")
+                fail(f"map line {number}: pin {words[1]}.{words[2]} named twice")
             moved.append({"instance": words[1], "pin": words[2], "old": words[3], "new": words[4], "line": number})
         else:
-            stop(f"map line {number} not read: {line.strip()}")
+            fail(f"map line {number} not read: {line.strip()}")
     if not spares:
-        stop(f"map {path}: no spare cell")
+        fail(f"map {path}: no spare cell")
     return spares, moved
 
 
 # CONNECTIONS WITH THE MAP APPLIED
-class Patched:
+class Patched(Connections):
     def __init__(self, design, cells, spares, moved):
-        self.design = design
+        super().__init__(design)
         self.cells = cells
         self.pins = {}
         self.drivers = dict(design["drivers"])
@@ -399,66 +235,17 @@ def leaf_meaning(patched, net, flop):
 
 def evaluate(patched, cells, targets, leaf_words, mask, functions):
     """Bit-parallel values of the target nets over every state, the leaves given."""
-    design = patched.design
-    values = {}
-    for target in targets:
-        stack = [target]
-        visiting = set()
-        while stack:
-            net = stack[-1]
-            if net in values:
-                stack.pop()
-                continue
-            if net in leaf_words:
-                values[net] = leaf_words[net]
-                stack.pop()
-                continue
-            driver = patched.drivers.get(net)
-            if driver is None:
-                raise KeyError(f"net {net} has no driver and no meaning")
-            name, pin = driver
-            master = design["instances"][name][0]
-            library = cells[master]
-            inputs = {input_pin: patched.net(name, input_pin) for input_pin in library["inputs"]}
-            if any(input_net is None for input_net in inputs.values()):
-                raise KeyError(f"{name} has an open input")
-            missing = [input_net for input_net in inputs.values() if input_net not in values]
-            if missing:
-                if net in visiting:
-                    raise KeyError(f"combinational loop through {net}")
-                visiting.add(net)
-                stack.extend(missing)
-                continue
-            key = (master, pin)
-            if key not in functions:
-                functions[key] = compile_function(library["outputs"][pin])
-            values[net] = functions[key]({input_pin: values[input_net] for input_pin, input_net in inputs.items()},
-                                         mask)
-            stack.pop()
-    return values
+    def leaf(net):
+        raise KeyError(f"net {net} has no driver and no meaning")
 
+    def gate(name, master, pin, inputs):
+        if None in inputs.values():
+            raise KeyError(f"{name} has an open input")
+        if (master, pin) not in functions:
+            functions[(master, pin)] = compile_function(cells[master]["outputs"][pin])
+        return functions[(master, pin)](inputs, mask)
 
-def leaves_of(patched, cells, targets):
-    design = patched.design
-    leaves = set()
-    seen = set()
-    pending = list(targets)
-    while pending:
-        net = pending.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        driver = patched.drivers.get(net)
-        if driver is None:
-            leaves.add(net)
-            continue
-        name, _ = driver
-        library = cells[design["instances"][name][0]]
-        if library["state"]:
-            leaves.add(net)
-            continue
-        pending.extend(patched.net(name, pin) for pin in library["inputs"] if patched.net(name, pin))
-    return leaves
+    return propagate(patched, cells, targets, dict(leaf_words), leaf, gate)
 
 
 def main():
@@ -472,7 +259,7 @@ def main():
 
     spares, moved = read_map(args.map)
     cells = read_libs(args.libs)
-    design = read_netlist(args.netlist, cells)
+    design = read_netlist(args.netlist, cells, TOP)
     print(f"netlist {args.netlist}: {len(design['instances'])} instances; map {args.map}: "
           f"{len(spares)} spare cells, {len(moved)} pins moved")
 
@@ -508,7 +295,7 @@ def main():
     report("names", not problems,
            f"{len(named_nets)} nets and {named_pins} pins named" + "".join(f"; {problem}" for problem in problems))
     if problems:
-        stop("the map does not fit the netlist")
+        fail("the map does not fit the netlist")
 
     # SPARES UNUSED AS PLACED
     problems = []
@@ -605,14 +392,14 @@ def main():
         targets["CONFIG_WAIT D"] = patched.net(flop, "D")
     if len(targets) != len(PRDATA_BITS) + 1 or None in targets.values():
         report("function", False, "a target register or its D net is missing")
-        stop("the cones cannot be evaluated")
+        fail("the cones cannot be evaluated")
 
-    leaves = leaves_of(patched, cells, targets.values())
+    _, _, leaves = fan_in(patched, cells, targets.values())
     meanings = {net: leaf_meaning(patched, net, flop) for net in leaves}
     unknown = sorted(net for net, meaning in meanings.items() if meaning is None or meaning[0] not in WIDTHS)
     if unknown:
         report("leaves", False, f"{len(leaves)} leaves, without a meaning in the model: {' '.join(unknown)}")
-        stop("the cones cannot be evaluated")
+        fail("the cones cannot be evaluated")
     report("leaves", True, f"{len(leaves)} ports and register outputs reached")
 
     generator = random.Random(args.seed)
