@@ -578,3 +578,78 @@ Two more findings came from the record and release runs of the grade, not from t
        (0 of 200 starts fail on release 1.1's and rel12b's netlists at both
        periods); m21 (mutants 96.7%, as before); rel12d (gatesim 20 of 20
        at all four top configurations, SIGNOFF PASS with ``--release``)
+
+Review of the spare-cell and metal-only plan
+============================================
+
+The plan for release 1.3 (spare cells and a revision byte set by metal ties)
+and release 1.4 (the metal-only fix of change B) was reviewed against the
+requirements, the plan and the tool notes. Five findings remained, and each
+was taken into the plan before the first change of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 8 25 15
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - dont_touch spare flops stop the tree builder
+     - With every spare dont_touch, the 32 top and 16 bank spare flops on
+       ungated leaves stop the tree builder at the first of them, and the
+       chain stitch and hold repair in shift cannot reach their SI, QN and
+       clock pins. The layout stops at the tree at both levels.
+     - high
+     - Spares are created after the first global placement. Gates and tie
+       cells are fixed and dont_touch, flops fixed only.
+     - The layouts of both levels and the ECO through the tree and routing
+       (commit 57a2d11 on); fp13 (floorplan check: every spare flop fixed,
+       not dont_touch, on a chain of its clock); rec13 (scan shift through
+       every chain at both levels)
+   * - A metal-only reroute moves untouched wires, and hold has no metal
+       remedy
+     - A full reroute of the metal fix also moves neighbouring wires and
+       clock trunks, which moved slack by up to 7 ps, against +6.8 ps of hold
+       at FF at the tops. Antenna repair on a rerouted net adds diodes, which
+       are new instances.
+     - high
+     - Only the changed nets are routed, with every other net held as
+       special wiring, and antennas are mended by layer changes. Sign-off's
+       frozen check with ``keep = ["base_layers"]`` judges the base layers.
+     - mt3, mt4 (the ID trial on both revisions: two nets routed, every other
+       net's wiring unchanged); the metal configurations of release 1.4
+       (planned)
+   * - Nothing in release 1.3 shows that the release 1.4 fix fits
+     - The only test of ID passes whether the read logic takes its bits
+       from the tie nets or from a constant. Change B's gate count assumes
+       decode nets that may not exist in the netlist.
+     - high
+     - A check traces each ID bit to its tie cell in the final netlist of
+       both revisions, a trial rewires the ties on copies of both routed
+       tops to 0x02 with a proof against the patched RTL, and change B is
+       mapped onto named nets and spare cells.
+     - id1 (the check failed on release 1.2's netlist and, before the ties
+       were held, on 2 of 8 bits of the first 1.3 base); id2, mt3, mt4 (8 of
+       8 bits on both revisions, the trial proved equal to the patched RTL);
+       cb2 (12 of the APB groups' 69 cells, checked on both netlists); the own
+       checks of rec13
+   * - The release 1.4 run has no measured budget
+     - Release 1.2's six configurations took 161 minutes. Four more top
+       configurations and about 1,100 more cells had no measured time or
+       memory.
+     - medium
+     - The release run of 1.3 records each configuration's run time and
+       peak memory, and release 1.4's run is scheduled from them.
+     - rec13 (steps with time and memory); the release run of 1.3 (planned)
+   * - The tie rule contradicts the spare flops' connections
+     - "Every spare input tied, every output open" ties SI, SE and the clock
+       of each spare flop, which then never shifts, and every chain through
+       one fails the scan shift.
+     - low
+     - The rule is stated per pin: gates tied and open, flops with D tied,
+       the clock on an ungated leaf, SE on ``scan_en`` and SI and QN on
+       their chain.
+     - fp13 (the spare gates and flops verdicts, and the planted faults);
+       rec13 (scan shift through every chain at both levels)

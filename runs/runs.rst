@@ -598,6 +598,83 @@ their slacks are estimates. Cell counts leave out taps, end caps and fill.
      - 29,744 placed (top); 103,940 all levels
      - 
      - `Releases`_
+   * - fp13
+     - both levels
+     - floorplan check with the spare verdicts on the placed databases: both levels pass (top: 16 groups, centres within 15.9 um of their shares; bank: 8 groups, 5.1 um); make top-spare-faults fails exactly the three planted faults
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 28,690 + 368 spares placed (top)
+     - 
+     - `Own checks`_
+   * - id1
+     - top
+     - ID trace check: 0 of 8 bits on release 1.2's routed top (ID folded); 2 of 8 on the first 1.3 base and ECO (the placement repair had merged or replaced six revision ties); 8 of 8 with the ties held
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Metal revision`_
+   * - mt0 to mt2
+     - top, both revisions
+     - trial metal revision of ID to 0x02: stopped on the first 1.3 layouts (tie missing); on a base with the ties held and its ECO, two nets routed, proved equal to the patched RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Metal revision`_
+   * - ct2-a to ct2-e
+     - top
+     - tree stage with the root at the pin corner and the banks' mean arrival against release 1.2's, on one bank and synthesis: flat skew 78.5 to 42.2 ps and 70.4 to 45.0 ps on two placements; FF hold 7.5 to 9.4 ps (own scripts on the layout's extraction)
+     - 
+     - 
+     - +7.5 to +9.4 (FF)
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.3 layouts`_
+   * - id2, mt3, mt4
+     - top, both revisions
+     - on the release candidate (commit 88646f5): ID 8 of 8 on both; trial to 0x02 on both, two nets routed, every other net unchanged, proved equal to the patched RTL (43.2 and 39.4 s), unpatched RTL not equal
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Metal revision`_
+   * - cb2
+     - top, both revisions
+     - change B mapped onto 12 of the APB groups' 69 cells and checked on both netlists (names, spares unused, counts, function over 44,576 states); fails on each of six bad maps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Metal revision`_
+   * - rec13
+     - all levels, both revisions, both grades
+     - make signoff --record on commit 88646f5: SIGNOFF PASS for all six configurations (28, 28, 30, 30, 30, 30 passed), every own script, the ECO's proof (28 s) and the hand-off pass; the eco-except step failed (three stale hold buffer names in the committed [frozen] list, fixed in aa48225); own flat clock 477.7 to 520.2 ps, skew 42.5 ps; 181 min, at most 38.0 GB
+     - +176.0 / +65.0 base, +128.0 / +17.0 ECO (900 MHz / 1 GHz)
+     - 0
+     - +7.5 (FF)
+     - 
+     - pass
+     - 29,058 placed (top, 368 spares); 104,442 all levels
+     - 
+     - `Releases`_
 
 .. _Bank placement: bank_placement.rst
 .. _Top placement: top_placement.rst
@@ -611,3 +688,6 @@ their slacks are estimates. Cell counts leave out taps, end caps and fill.
 .. _Layout timing: layout_correlation.rst
 .. _Surviving mutants: mutants.rst
 .. _1 GHz grade: grade_1ghz.rst
+.. _Own checks: own_checks.rst
+.. _Metal revision: metal_revision.rst
+.. _Release 1.3 layouts: release13.rst
