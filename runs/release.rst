@@ -25,8 +25,8 @@ same commit ran on cores 12 and 13 at low priority (19 passed, 0 failed,
 
 All six configurations gave SIGNOFF PASS (bank 28 checks, each top 30; the
 record check is not applicable under ``--record``, which wrote
-``runs/signoff.csv``), every own script passed at both grades, eqcheck proved
-the ECO's routed netlist equivalent (28 s), and the hand-off views of both
+``runs/signoff.csv``), every own script passed at both grades, the proof of
+the ECO's routed netlist against the RTL passed (28 s), and the hand-off views of both
 revisions were built and checked. The run failed one step, ``eco-except``:
 the ECO's [frozen] exceptions that the run wrote from its change list differed
 from the committed ones by one line, three hold buffer names that the commit
@@ -127,7 +127,7 @@ moved, and every figure of the six reports equals rel12b's but the RTL
 simulation time. The rebuilt DEF and GDS of every level are byte for byte
 those of rel12b. The ECO's frozen check passed with its 265 listed changes at
 both grades. Every own script passed at both grades with rel12b's figures;
-eqcheck proved the ECO's routed netlist equivalent (exit 0, 32 s); the
+the proof of the ECO's routed netlist passed (exit 0, 32 s); the
 hand-off views of both revisions were built and checked with Liberty and SDC
 for each grade (ECO functional SDC at the slow corner: setup +131.4 ps at
 900 MHz and +20.4 ps at 1 GHz, hold +29.5 ps). ``make signoff`` ended with
@@ -250,8 +250,8 @@ the fix is the testbench's, which is locked.
 Both faults of the project were caught at both base configurations; the
 record check passed at every level against ``runs/signoff.csv`` (written by
 rec2 and fig1 on the same layouts); the ECO's frozen check passed with the 265
-listed changes at both grades. Every own script passed at both grades, eqcheck
-proved the ECO's routed netlist equivalent (exit 0, 34 s), and the hand-off
+listed changes at both grades. Every own script passed at both grades, the
+proof of the ECO's routed netlist passed (exit 0, 34 s), and the hand-off
 views of both revisions were built and checked with Liberty and SDC for each
 grade (ECO functional SDC at the slow corner: setup +131.4 ps at 900 MHz and
 +20.4 ps at 1 GHz, hold +29.5 ps). ``make signoff`` ended with
@@ -857,11 +857,11 @@ estimates. This table stood in the README of releases 1.1 and 1.2.
      - 
      - 
      - pass (sign-off frozen check, 262 listed exceptions, 0 other changes)
-   * - ECO netlist equal to the RTL (eqcheck)
+   * - ECO netlist equal to the RTL (equivalence proof)
      - equivalent
      - 
      - 
-     - EQUIVALENT (eqcheck, exit 0); sign-off equiv pass
+     - equivalent (exit 0); sign-off equiv pass
    * - throughput, children accepted per cycle
      - 97%
      - 
@@ -986,7 +986,7 @@ ECO cells                                                                       
 ECO flops                                                                       no new flop
 ECO pins                                                                        259 on the east edge,
                                                                                 0 off track, 0 out of order
-ECO equivalence (eqcheck)                                                       EQUIVALENT, exit 0
+ECO equivalence proof                                                           equivalent, exit 0
 ============================= ======================== ======================== ========================
 
 The hand-off step built and checked the views of both revisions: for the ECO
