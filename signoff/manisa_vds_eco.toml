@@ -1,4 +1,4 @@
-include = ["signoff/manisa_vds.limits.toml", "signoff/manisa_vds_common.toml", "signoff/manisa_vds_eco_common.toml"]
+include = ["signoff/manisa_vds_eco.limits.toml", "signoff/manisa_vds_common.toml", "signoff/manisa_vds_eco_common.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,4 +1,4 @@
-include = ["signoff/manisa_vds_1ghz.limits.toml", "signoff/manisa_vds_common.toml", "signoff/manisa_vds_eco_common.toml"]
+include = ["signoff/manisa_vds_eco_1ghz.limits.toml", "signoff/manisa_vds_common.toml", "signoff/manisa_vds_eco_common.toml"]
 design = "designs/manisa_vds_1ghz.json"
 patience = 3
 
