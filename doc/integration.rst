@@ -33,7 +33,9 @@ Clocks and resets
 - ``clk`` (1.111 ns, or 1.000 ns in the 1 GHz grade) and ``pclk`` (10 ns)
   are asynchronous to each other.
   Every crossing is a two-flop synchroniser or a qualified crossing under a
-  four-phase handshake, so no timing relation between the clocks is needed.
+  four-phase handshake, so the clocks need no phase relation. The handshakes
+  need the core to sample a crossing well within one ``pclk`` cycle, which
+  holds at the rated clocks. ``pclk`` may stop (specification, Clocks).
 - ``rst_n`` and ``presetn`` are asynchronous at the pins. Assertion and
   release are both synchronised. Ready and valid outputs fall at the second
   edge of their clock after a reset pin falls, and the minimum lengths are

@@ -168,7 +168,7 @@ Register rules:
 - **[A1]** PREADY is 1 in the access phase of every transfer except a CONFIG
   write that waits under C2 of the specification and a transfer held across
   an APB reset (specification, R7). Reads do not wait otherwise.
-- **[A2]** An address above 0x020 completes with PSLVERR = 1 and PRDATA = 0,
+- **[A2]** An address above 0x023 completes with PSLVERR = 1 and PRDATA = 0,
   and a write to it has no effect. PSLVERR is 0 for every mapped address.
 - **[A3]** A write to a read-only register has no effect and completes with
   PSLVERR = 0.
@@ -186,10 +186,11 @@ Register rules:
 - ID reads 0x56445301. Its revision byte comes from tie cells, one a bit, so a
   metal-only revision of the chip changes it (specification, Spare cells and
   metal revisions). Software tells the revisions apart by this byte.
-- STATUS.CFG_BUSY is 1 for about 4 to 6 ``pclk`` cycles after each CONFIG
-  write, after an APB reset while the defaults are sent, and after a core
-  reset while CONFIG is sent again. It stays 1 for as long as the core is
-  held in reset, and a CONFIG write in that time waits (specification, C2).
+- STATUS.CFG_BUSY is 1 for 5 to 6 ``pclk`` cycles after the edge that
+  completes each CONFIG write, after an APB reset while the defaults are
+  sent, and after a core reset while CONFIG is sent again. How it follows a
+  core reset, and when a CONFIG write waits, is stated with C2 in the
+  specification, Configuration and status.
   STATUS.CORE_READY is 0 from a core reset until the core has received a
   configuration.
 
@@ -457,8 +458,12 @@ case                              outcome
 transfer                          core takes staging again, otherwise the APB side
                                   re-sends CONFIG. CORE_READY is 0 and CFG_BUSY is 1
                                   until then
-CONFIG write while the core is    waits with PREADY low until the core is out of reset
-held in reset                     and the transfer in flight is acknowledged (C2)
+CONFIG write while the core is    waits with PREADY low under C2 once CFG_BUSY has
+held in reset                     risen, until the core is out of reset and the
+                                  transfer in flight is acknowledged. One that
+                                  completes before CFG_BUSY rises is taken by the
+                                  core after the reset (specification,
+                                  Configuration and status)
 ``rst_n`` during a snapshot       the snapshot is delivered at most once, complete,
                                   possibly after the reset, and TILES then counts it.
                                   The aborted tile is not reported (R6)
