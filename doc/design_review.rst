@@ -642,7 +642,7 @@ was taken into the plan before the first change of release 1.3.
      - medium
      - The release run of 1.3 records each configuration's run time and
        peak memory, and release 1.4's run is scheduled from them.
-     - rec13 (steps with time and memory); the release run of 1.3 (planned)
+     - rec13 and rel13 (steps with time and memory)
    * - The tie rule contradicts the spare flops' connections
      - "Every spare input tied, every output open" ties SI, SE and the clock
        of each spare flop, which then never shifts, and every chain through

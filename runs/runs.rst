@@ -675,6 +675,28 @@ their slacks are estimates. Cell counts leave out taps, end caps and fill.
      - 29,058 placed (top, 368 spares); 104,442 all levels
      - 
      - `Releases`_
+   * - rel13
+     - all levels, both revisions, both grades
+     - make signoff --release on commit 345e11c (release 1.3): SIGNOFF PASS for all six configurations (29, 29, 31, 31, 31, 31 passed), the ECO's under its own port limits; record check passed everywhere, every figure equal to rec13's; every own script, the ECO's proof (25 s) and the hand-off pass; 165 min, at most 44.9 GB with p30 beside it (42.0 GB without)
+     - +176.0 / +65.0 base, +128.0 / +17.0 ECO (900 MHz / 1 GHz)
+     - 0
+     - +7.5 (FF)
+     - 
+     - pass
+     - 29,058 placed (top, 368 spares); 104,442 all levels
+     - 
+     - `Releases`_
+   * - p30
+     - top, ECO
+     - sign-off check sdc alone on the ECO layout of rel13 under the ECO's own limits: committed SDC passes (21 of 21); child budgets cut to 450 ps fail input_delay/func and output_delay/func (900 MHz), feature budgets cut to 450 ps fail both (1 GHz); the same child cut passes with the base limits included, as before commit 345e11c
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Releases`_
 
 .. _Bank placement: bank_placement.rst
 .. _Top placement: top_placement.rst

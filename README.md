@@ -14,7 +14,7 @@ in all. There are two revisions: the base, and an ECO that moves the feature str
 
 | release | commit | signed off by | what it added |
 |---|---|---|---|
-| 1.3 | not yet | record run rec13 (commit 88646f5); its release run is next | spare cells at both levels, ID's revision byte from tie cells, the top's clock root and balance |
+| 1.3 | 345e11c | rel13, all six configurations with `--release` | spare cells at both levels, ID's revision byte from tie cells, the top's clock root and balance; the ECO signed off under its own port limits |
 | 1.2 | d49248d | rel12d, all six configurations with `--release` | the 1 GHz grade |
 | 1.1 | 7097130 | rel3 | map latency measured, mutants met, clock insertion |
 | 1.0 | ab84c7a | rel1 | both revisions and their hand-off views |
@@ -24,13 +24,11 @@ Each release's record, its figures and what it closed are in [runs/release.rst](
 ## Release 1.3
 
 Release 1.3 makes the base layers ready for metal-only fixes (specification, Spare cells and metal revisions).
-**It is not signed off yet: its release run (`make signoff SIGNOFF_ARGS=--release` from a clean checkout) comes
-next.** Record run rec13, `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 88646f5, gave
-SIGNOFF PASS at all six configurations, passed every own script at both grades, proved the ECO's routed netlist
-equivalent, and built and checked the hand-off views of both revisions with Liberty and SDC for each
-grade. Its one failed step was the check that the ECO's rebuilt [frozen] exceptions equal the
-committed ones: three hold buffer names in that commit's list came from an earlier base, and commit aa48225
-holds the list that rec13 wrote.
+**Release 1.3 is commit 345e11c, signed off by run rel13**: `make signoff SIGNOFF_ARGS=--release` on a clean
+checkout gave SIGNOFF PASS at all six configurations, passed every own script at both grades, proved the ECO's
+routed netlist equivalent, and built and checked the hand-off views of both revisions with Liberty and SDC for
+each grade. Every figure that sign-off records equals that of record run rec13 (commit 88646f5), the first whole
+run of these layouts. Later commits change documents and run records only.
 
 - Spare cells: 16 groups of 23 cells at the top (three in the APB block on `pclk`) and 8 in each bank, created
   after the first global placement in the logic of their units, gates tied and fixed dont_touch, flops on
@@ -40,20 +38,23 @@ holds the list that rec13 wrote.
   routed tops routes two nets and is proved equal to the patched RTL (mt3, mt4), and change B maps onto 12 of
   the APB groups' 69 cells (cb2). Records: [runs/metal_revision.rst](runs/metal_revision.rst).
 - The top's clock root stands at the pin's corner, and the top's registers are balanced to the banks' mean
-  clock arrival: in rec13 flat skew 42.5 ps (release 1.2: 72.9 ps), flat hold at FF +7.5 ps (+6.8 ps). Record:
+  clock arrival: in rel13 flat skew 42.5 ps (release 1.2: 72.9 ps), flat hold at FF +7.5 ps (+6.8 ps). Record:
   [runs/release13.rst](runs/release13.rst).
+- The ECO's two configurations include the ECO revision's own limits, which hold the child stream to 555 ps and
+  the feature stream to 580 ps. Its SDC passes them; cut to 450 ps, either stream fails the port check (p30).
 
 ## Targets and measured figures
 
-Figures of record run rec13 (commit 88646f5, sign-off at SS, TT and FF with 5% OCV, own scripts on the same
-layouts). Release 1.2's (rel12d) are in brackets. The SRAMs have typical-only views, so SRAM paths, power and IR
-drop are estimates.
+Figures of release run rel13 (commit 345e11c, sign-off at SS, TT and FF with 5% OCV, own scripts on the same
+layouts); each equals record run rec13's. Release 1.2's (rel12d) are in brackets. The SRAMs have typical-only
+views, so SRAM paths, power and IR drop are estimates.
 
 | target (the specification's) | limit | bank | top, base | top, ECO |
 |---|---|---|---|---|
 | sign-off, 900 MHz / 1 GHz | SIGNOFF PASS | PASS / PASS | PASS / PASS | PASS / PASS |
 | setup, func, SS, ps, 900 MHz / 1 GHz | >= 0 | +177.2 / +66.2 (+153.5 / +42.5) | +176.0 / +65.0 (+148.0 / +37.0) | +128.0 / +17.0 (+126.2 / +15.2) |
 | hold, FF, ps | >= 0 | +9.4 (+9.5) | +7.5 (+6.8) | +7.5 (+6.8) |
+| port budgets, func: child, feature, map (sign-off sdc check) | 445, 445, 500 ps; ECO 555, 580, 500 ps | | pass | pass at the ECO's own limits |
 | flat clock at SS, own script | 590 ps, 100 ps | alone 235.0 to 272.8 ps, 37.8 ps (25.5) | 477.7 to 520.2 ps, skew 42.5 ps (72.9) | same tree |
 | static IR drop, 900 MHz / 1 GHz | 1.0 / 0.9 %, 2.0 / 2.1 % | 0.448 / 0.498 % | 1.845 / 2.046 % | 1.845 / 2.046 % |
 | power, workload at TT, 900 MHz / 1 GHz | | 35.4 / 39.2 mW | 167.5 / 185.8 mW | 167.5 / 185.8 mW |
@@ -71,9 +72,8 @@ drop are estimates.
 
 ## Open
 
-None of the specification's targets is open in rec13. Not misses of a limit:
+None of the specification's targets is open in rel13. Not misses of a limit:
 
-- The release run of 1.3 has not been made, so release 1.2 stays the signed-off release.
 - Each bank's own clock arrivals span 37.8 ps (release 1.2: 25.5 ps), since its macros take the clock about
   20 ps before its flops; the top alone cannot bring the flat skew much below 40 ps.
 - Change B is mapped but not built, routed, timed or proved; `pwdata[3]` would reach its gate unbuffered over
@@ -86,6 +86,8 @@ None of the specification's targets is open in rec13. Not misses of a limit:
 - The placed count of all levels (104,442 with spares) is 94.1% of the plan's 111,000, with `LANES` = 16; the
   counts are reported as they come.
 - The ECO's own checks run alone for about 25 minutes at the end of `make signoff`.
+- The ECO's sign-off notes that the design's flow SDC (`design.json`, shared by both revisions) names the base's
+  functional SDC; the ECO's layout stages read the ECO's own SDC.
 
 ## Running
 
